@@ -1,0 +1,482 @@
+Chatteris-TSQ thread sequencer specification
+============================================
+
+The thread sequencer ``tsq`` schedules the vertex and fragment quads of the
+shader core. A quad is four threads in lockstep, one for each SIMD lane. The
+sequencer holds up to ``SLOTS`` resident quads, picks one ready quad in every
+core cycle, fetches that quad's next instruction, decodes it and presents one
+quad operation a cycle to the SIMD. Texture returns and compare results come
+back from the SIMD side and release the quads that wait for them. Shader
+programs are written over AHB-Lite on the fabric clock.
+
+Ports, register map and data formats are given in the interface document
+(Interface of the thread sequencer). This document gives the behaviour cycle
+by cycle, which the reference model in ``model/`` follows exactly.
+
+Size
+----
+
+``SLOTS`` is 64, and 48 to 64 is accepted. The slot tag is 6 bits at every
+size, and a tag of ``SLOTS`` or more names a slot that is never resident.
+
+Conventions
+-----------
+
+Every core register changes only at a rising ``core_clk`` edge. "Cycle n" is
+the interval that edge n ends, and a value "in cycle n" is the value that
+registers hold during it. Decisions described for cycle n use values in cycle
+n and take effect at edge n. The SRAMs sample their inputs at an edge, so an
+SRAM read whose address is presented in cycle n gives its data in cycle n+1,
+and a write presented in cycle n is stored at edge n.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0 select
+     - t
+     - Ready evaluation, pick, in-flight set, slot tag registered.
+   * - P1 read
+     - t+1
+     - Port A of the context and lane SRAMs reads word 4s.
+   * - P2 address
+     - t+2
+     - The context word gives the PC, or the queue's base register for a
+       fresh slot, which addresses the program store. Lane words registered.
+   * - P3 fetch
+     - t+3
+     - Program store read, bank mux on the registered PC bit 9, instruction
+       register.
+   * - P4 decode
+     - t+4
+     - Decode and lane mask to the issue register. Port B writes. Scoreboard
+       updates.
+   * - port
+     - t+5
+     - The operation is at the issue port.
+
+A quad picked in cycle t is at the port in cycle t+5, exactly five cycles
+after selection. Its slot is in flight from edge t to edge t+4, so it can be
+picked again in cycle t+5 at the earliest, and one quad issues at most every
+five cycles.
+
+A pick can be skipped. The skipped pick sends a bubble down the pipeline
+instead of an instruction. A bubble carries a slot tag, an access and its
+data, and uses port A in P1, the program store in P2 and port B in P4 as its
+access needs. It issues nothing.
+
+Launch
+------
+
+Each link has a launch unit with a queue of two quads. A word is taken at
+edge n when valid and ready are both high in cycle n. ``vtx_ready`` in cycle n
+is high when the core has its configuration (`Crossings`_), ``CTRL.enable``
+is 1 in the core's copy, and the unit's queue holds at most one quad, all in
+cycle n. The quad at the head of a queue may launch in the cycle after it was
+taken.
+
+At most one quad launches in a cycle, because a launch writes the four lane
+SRAMs through port B. A launch in cycle n needs:
+
+- no lane write by the item in P4 and no held compare result waiting (see
+  `Lane write port`_),
+- a quad at the head of a queue, and a free slot (one that is not resident in
+  cycle n).
+
+The fragment quad launches unless a vertex quad is also at its queue's head
+and the launch bound counter has reached ``BOUND``, in which case the vertex
+quad launches. The launch bound counter rises by one (saturating at 255) at
+every fragment launch made while a vertex quad was at the head of its queue,
+and clears at every vertex launch. This is the vertex bound applied at launch:
+without it a steady fragment stream keeps every vertex quad out of the
+scoreboard, where the arbiter's bound cannot see it.
+
+A vertex quad takes the lowest-numbered free slot and a fragment quad the
+highest-numbered one. At edge n the launch writes the four lane records into
+word 4s of the lane SRAMs, marks the slot resident and fresh, sets its queue,
+clears its other state (`Scoreboard`_) and makes it younger than every other
+slot. The slot can be picked from cycle n+1. The context SRAM is not written
+at launch. The first pick of a fresh slot takes its PC from ``VTX_BASE`` or
+``FRAG_BASE`` and its stack depth as zero.
+
+Scoreboard
+----------
+
+The scoreboard is held in flip-flops. Each slot has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - resident
+     - 1
+     - A quad holds the slot.
+   * - queue
+     - 1
+     - 1 for a fragment quad.
+   * - in flight
+     - 1
+     - An instruction or bubble of the slot is in P1 to P4, or the slot was
+       picked and its last access is not done.
+   * - fresh
+     - 1
+     - No instruction of the quad has been picked yet.
+   * - wait
+     - 1
+     - The last decoded instruction had its ``wait`` flag set.
+   * - compare pending
+     - 1
+     - A compare result is expected or held and not yet written.
+   * - end pending
+     - 1
+     - ``END`` has issued.
+   * - texture counter
+     - 4
+     - Texture loads issued and not yet returned.
+   * - held compare
+     - 1 + 3 + 4
+     - Valid bit, predicate number and four result bits.
+   * - compare mask
+     - 4
+     - Lane mask of the compare in flight.
+
+A launch sets resident, queue and fresh and clears every other field.
+
+A slot is ready in cycle n when it is resident, not in flight, has no compare
+pending and no end pending, its texture counter is below 15, and its wait bit
+is clear or its counter is zero.
+
+**Texture counter.** ``tex_valid`` and ``tex_slot`` are registered at every
+edge. A return registered at edge n-1 acts in cycle n. It is accepted when
+its slot is resident with a nonzero counter, and is stray otherwise. At edge n
+the counter rises by one for a ``TEX`` decoded in P4 with a nonzero lane mask,
+falls by one for an accepted return, and keeps its value when both happen. A
+stray return is dropped and recorded as an error, and a load decoded for that
+slot in the same cycle still counts, so the counter then reads one. A return
+therefore releases a waiting slot two cycles after it is sampled at the port.
+
+**Compare results.** ``cmp_valid``, ``cmp_slot``, ``cmp_pred`` and
+``cmp_result`` are registered at every edge. A result registered at edge n-1
+acts in cycle n. It is accepted when its slot is resident, has compare
+pending and holds no result yet: at edge n it is stored in the slot's held
+compare register. Any other result is stray: it is dropped and recorded as an
+error. Compare pending clears only at the edge at which the held result is
+written to the lane SRAMs. Results never wait at the port, so the compare
+interface has no ready.
+
+**End and free.** ``END`` sets end pending at its P4. At each edge n, every
+slot that has end pending, a zero texture counter and no compare pending in
+cycle n stops being resident. It can be given to a launch from cycle n+1. No
+late response can reach a reallocated slot, because every response that the
+quad was owed has arrived before its slot is freed.
+
+**Age.** The age matrix holds one bit for each pair of slots (2,016 bits at
+64 slots): whether the lower-numbered slot of the pair is older. A launched
+slot becomes younger than every other slot.
+
+**Errors.** A stray texture return and a stray compare result set their bits
+in the core's error record, which reaches the ``ERROR`` register as described
+under `Crossings`_. When no error bit is set, the slot tag of the first error
+is kept with it. When both happen in one cycle, the texture return's tag is
+kept.
+
+Arbiter
+-------
+
+In cycle n the arbiter takes one of three actions, in this order:
+
+1. A program-store access is waiting (`Program store`_): the pick is skipped
+   and the access's bubble enters P1 in cycle n+1.
+2. The extra-access queue is not empty (`Control flow`_): the pick is skipped
+   and the oldest entry's bubble enters P1 in cycle n+1.
+3. Otherwise it picks one ready slot, if any.
+
+Let F be the set of ready fragment slots and V that of ready vertex slots. If
+F is not empty, and V is empty or the bound counter is below ``BOUND``, the
+oldest slot of F wins. Otherwise, if V is not empty, the oldest slot of V
+wins. The bound counter rises by one (saturating at 255) at every fragment
+pick made while V was not empty, and clears at every vertex pick. A ``BOUND``
+of zero therefore gives vertex quads priority, and a bound of b lets at most b
+fragment picks pass a ready vertex quad.
+
+At edge n the winner's in-flight bit is set and its fresh bit cleared, and
+its slot tag, queue and fresh bit are registered into P1. Because the in-flight
+bit is set at the same edge as the pick, the winner is no longer ready in
+cycle n+1. This is the one-cycle wakeup-select loop.
+
+Context unit
+------------
+
+The 256x32 context SRAM holds four words for each slot. Word 4s holds the PC
+(bits 9 to 0) and the stack depth (bits 11 to 10). Words 4s+1 to 4s+3 hold
+stack levels 1 to 3: the loop start PC (bits 9 to 0, zero for an ``IF``
+level), the remaining trip count (bits 17 to 10) and the level kind (bits 19
+to 18: 1 for ``IF``, 3 for ``LOOP``). All other bits are written as zero.
+
+Each 256x16 lane SRAM holds four words of its lane for each slot. Word 4s is
+the lane's state in the launch record's format. Words 4s+1 to 4s+3 keep the
+lane word saved by each ``IF`` level, input index included, so that any read
+gives a complete lane state.
+
+Port A of each of the five two-port SRAMs is the read port. It reads word 4s
+of the context and lane SRAMs in an instruction's P1, or word 4s+l of both in
+the P1 of a bubble that reads level l. Port B is the write port. Bit masks
+make every partial update a plain write, so nothing is read, modified and
+written. No word is read and written in the same cycle: a slot is never
+picked while it is in flight or has a compare pending, and a launch writes
+only a free slot.
+
+Lane write port
+---------------
+
+Port B of the four lane SRAMs serves, in this order of priority:
+
+1. the lane write of the item in P4 (an ``IF``, or a bubble of ``IF``,
+   ``ELSE`` or ``ENDIF``);
+2. the held compare result of the lowest-numbered slot that holds one: bit
+   7+p of word 4s, where p is the held predicate number, is written with the
+   held result in each lane of the compare mask (no bit changes for P0). At
+   that edge the held valid and compare pending bits clear;
+3. a launch.
+
+Port B of the context SRAM is used only by the item in P4.
+
+Program store
+-------------
+
+Two 512x64 single-port SRAMs hold 1,024 instructions. PC bit 9 selects the
+bank, only the addressed bank is enabled, and the bank mux is driven by PC bit
+9 registered at the end of P2. In P2 of an instruction the PC is the context
+word's PC, or ``VTX_BASE`` or ``FRAG_BASE`` (the core's copy in that cycle)
+for a fresh slot. The instruction is registered at the end of P3.
+
+A program-store access from the fabric side (a 32-bit half written with a
+bit mask, or a 32-bit half read) waits for a skipped pick from the cycle after
+the core accepts it (edge e), and takes it ahead of any control-flow access,
+so its pick is skipped in cycle e+1 and the acknowledge rises at edge e+4. Its bubble drives the store in its P2, and
+a read's data is taken from the bank mux at the end of its P3.
+
+Issue unit
+----------
+
+P4 decodes the instruction with the slot's lane words, read in P1. The guard
+of lane k is predicate ``guard`` of the lane word (true for 0), inverted by
+``negate``, and the lane mask is the lane's active bit ANDed with its guard.
+At the end of P4 the issue register takes the operation, the slot tag and the
+mask with ``issue_valid`` high. A bubble, or an empty P4, loads zeros.
+
+At edge t+4 every instruction sets the slot's wait bit to its ``wait`` flag
+and writes back as the table below gives, where d is the stack depth, L the
+lane words and m the lane mask. Context writes are whole words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Instruction
+     - P4 of the instruction
+     - Bubbles, in order
+   * - ``NOP``, ``ALU``, reserved
+     - context 4s = {PC+1, d}; in flight clears
+     -
+   * - ``TEX``
+     - as ``NOP``; counter + 1 if m is not zero
+     -
+   * - ``CMP``
+     - as ``NOP``; if m is not zero, compare pending sets and the compare
+       mask takes m
+     -
+   * - ``JMP``
+     - context 4s = {``target``, d}; in flight clears
+     -
+   * - ``END``
+     - end pending sets; in flight clears
+     -
+   * - ``IF``, d < 3
+     - context 4s = {PC+1, d+1}; lane 4s active bit = m
+     - no read; context 4s+d+1 = IF level; lane 4s+d+1 = L; in flight
+       clears
+   * - ``ELSE``, d > 0
+     - context 4s = {PC+1, d}
+     - reads level d; lane 4s active bit = saved active AND NOT current
+       active; in flight clears
+   * - ``ENDIF``, d > 0
+     - context 4s = {PC+1, d-1}
+     - reads level d; lane 4s active bit = saved active; in flight clears
+   * - ``LOOP``, d < 3
+     - context 4s = {PC+1, d+1}
+     - no read; context 4s+d+1 = {LOOP, start PC+1, count}; in flight
+       clears
+   * - ``ENDLOOP``, d > 0
+     - none
+     - reads level d. If its count c is above 1: context 4s+d = {LOOP,
+       start, c-1}, then a second bubble with no read writes context 4s =
+       {start, d}, and in flight clears. Otherwise context 4s = {PC+1, d-1};
+       in flight clears
+
+``IF`` and ``LOOP`` at depth 3, and ``ELSE``, ``ENDIF`` and ``ENDLOOP`` at
+depth 0, act as ``NOP``. The current active bits that ``ELSE`` needs travel
+with its bubble, and an ``ENDLOOP`` bubble carries PC+1 and d.
+
+Control flow
+------------
+
+An instruction that needs more than one read and one write of its slot's
+words keeps its slot in flight and, at its P4, puts an entry into the
+extra-access queue (eight entries). The arbiter skips its next pick for that
+entry, so the bubble's P1 has port A free and its P4 has port B free. A bubble
+that needs a further access puts the next entry in at its own P4. The slot is
+ready again after its last access.
+
+Each skipped pick costs one issue cycle, which no slot count recovers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Skipped picks
+   * - ``IF``, ``ELSE``, ``ENDIF``, ``LOOP``
+     - 1
+   * - ``ENDLOOP`` that jumps back
+     - 2
+   * - ``ENDLOOP`` that leaves the loop
+     - 1
+   * - program-store write or read (each 32-bit half)
+     - 1
+
+The slot of such an instruction is in flight for five cycles more for each of
+its bubbles. An ``ENDLOOP`` that jumps back, for example, is picked in cycle t
+and its slot is ready again in cycle t+15.
+
+Throughput
+----------
+
+The sustained fragment workload runs one texture load in every eight
+instructions with a 60-cycle texture latency. A quad issues at most once in
+five cycles, so a quad runs eight instructions in 40 cycles and then waits
+about 60 cycles for its texture. About 13 resident quads keep issue at full
+rate, and the accepted 48 to 64 slots leave a factor of 3.7 for compare
+waits. The 0.95 target is held on that workload, which has no control flow. A
+branching shader loses one issue cycle for each skipped pick in the table
+above, and its rate is reported separately.
+
+Crossings
+---------
+
+All traffic between the domains passes two handshakes with held data, each
+with a request and an acknowledge that cross through two-flop synchronizers.
+Data registers of a crossing have no reset and change only when their side
+raises a new request, so the other side never samples a changing or cleared
+value. Each side also sees the other's reset state through a synchronizer: the
+fabric side's flag is set asynchronously by ``fab_rst_n`` and clears at the
+first ``fab_clk`` edge after it, and the core side's flag is the core reset
+registered once.
+
+**Fabric to core.** The fabric side raises ``req`` with held data: either the
+configuration (``CTRL.enable``, ``VTX_BASE``, ``FRAG_BASE``, ``BOUND``) or a
+program-store access (write or read, instruction index, half, data). It raises
+a request only while ``req`` and its synchronized acknowledge are both low and
+the core is not in reset. It drops ``req`` when it sees the acknowledge, or
+when it sees the core enter reset. A
+waiting configuration goes before a waiting store access. The configuration
+is sent after every register write to ``CTRL``, ``VTX_BASE``, ``FRAG_BASE`` or
+``BOUND``, after a fabric reset, and after every core reset.
+
+The core side accepts a request in a cycle in which it sees ``req`` high, its
+acknowledge is low, it is not busy with an earlier store access, it does not
+see the fabric in reset, and it has seen ``req`` low since its own reset (so
+that a request raised before a core reset is never taken after it). At the
+accepting edge it copies the held data. A configuration takes effect at that
+edge, the core then has its configuration, and the acknowledge rises. A store
+access waits for its skipped pick, and the acknowledge rises at the end of the
+bubble's P3, with a read's half. The acknowledge falls when the core sees
+``req`` low.
+
+**Core to fabric.** The core raises ``sreq`` with a status snapshot whenever
+its request and the synchronized acknowledge are both low, and drops it when
+it sees the acknowledge. The snapshot holds the number of resident slots, the
+idle flag (no resident slot, empty launch queues, nothing in P1 to P4, and an
+empty extra-access queue), and the error bits and tag collected since the last
+snapshot. Errors that occur at the edge that loads a snapshot go into the next
+one. The fabric side copies the snapshot into ``STATUS``, ORs its error bits
+into ``ERROR`` (taking its tag when ``ERROR`` had no bit set) and raises its
+acknowledge, and drops the acknowledge when it sees ``sreq`` low. ``STATUS``
+is therefore some hundreds of nanoseconds old. While the fabric side sees the
+core in reset, ``STATUS`` reads zero with bit 9 set.
+
+**AHB timing.** An address phase is taken at a ``fab_clk`` edge at which
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` bit 1 are high. A register
+access completes in the next cycle with no wait state: read data is loaded
+at the address edge, and a write takes ``ahb_hwdata`` at the end of the data
+phase. The read data is the register's value in the data phase cycle, so a
+read right after a write returns the written value. A program-store access
+holds ``ahb_hreadyout`` low from the address edge. It raises its request, and
+loads the held data with ``ahb_hwdata``, at the first later edge at which the
+crossing is free, no configuration waits and the core is not seen in reset.
+At the edge at which it sees the acknowledge it drops the request, loads the
+read half for a read, and raises ``ahb_hreadyout``, so the transfer completes
+at the next edge.
+A store access that finds the core in reset at its address edge, or sees the
+core enter reset while it waits, drops its request and gives a two-cycle
+ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
+high). A bad size, a misaligned or an unmapped address gets the same response
+at once.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs at 118 MHz (8.474 ns) and ``fab_clk`` at 50 MHz (20 ns),
+asynchronous to each other. The modes are ``func`` (``scan_en`` and
+``test_mode`` low) and ``shift`` (both high). In ``shift`` both clocks keep
+their names and run at 25 MHz (40 ns).
+
+**Core reset.** ``core_rst_n`` passes a two-flop synchronizer for both its
+assertion and its release, and the result is a synchronous reset of every core
+register. The core therefore never changes a register between edges, so an
+asynchronous reset cannot cut an SRAM write or change an SRAM address or
+enable inside the SRAM's hold window. An access in flight at the reset edge is
+completed whole. Registers take their reset values at every edge that ends a
+cycle in which the synchronizer's output is low: the third edge after
+``core_rst_n`` falls, at the earliest. The core leaves reset two edges after
+``core_rst_n`` rises. ``test_mode`` hands ``core_rst_n`` straight to the core
+reset, so that scan controls it.
+
+The minimum length of ``core_rst_n`` is eight ``core_clk`` cycles with both
+clocks running. The core reset then lasts longer than three ``fab_clk``
+cycles, so the fabric side always sees it, ends the store access that waits
+on the core and sends the configuration again afterwards.
+
+The core reset is also the reset of the SIMD and the texture path (an
+integration rule), so no response to an operation issued before it arrives
+after it. The program store keeps its contents.
+
+**Fabric reset.** ``fab_rst_n`` is the AHB reset. Its assertion is
+asynchronous and its release is synchronous to ``fab_clk`` by the bus's own
+rule, so the fabric side uses it directly, and an access in the first cycle
+after the release is taken. Its recovery and removal are timed against its
+input delay. The minimum length is four ``fab_clk`` cycles with both clocks
+running. A program-store access that the core has taken completes within
+seven core cycles of the request, so it is done before the fabric can raise
+a new request, and the held data cannot change under it.
+
+After a fabric reset, the zero configuration reaches the core, launches stop
+(``CTRL.enable`` is 0), and fresh slots that are still resident take PC 0 at
+their first pick. Resident quads run on.
+
+**Clock gating.** Every register group with a common enable (each age-matrix
+row, each slot's state, each pipeline stage, the issue register, the
+configuration and status registers) is clocked through a clock gate,
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
+
+**Scan.** Scan is full and muxed-D (``sg13g2_sdfrbpq_1``), inserted after
+synthesis and stitched by location after the first global placement: eight
+``core_clk`` chains and one ``fab_clk`` chain. No chain mixes clocks or ends on
+a synchronizer's first stage.
