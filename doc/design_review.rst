@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row below is a fault that was shown with a
+concrete case, and the change that the plan or the specification took for it.
+Rows R14 to R16 come from a second reading of the plan, taken after the
+specification was written. The last column names the testbench run (``+test=``
+plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both links hold a quad and fragment wins every lane write, so no
+       vertex quad becomes resident and the arbiter's bound, which counts
+       only ready vertex quads, never acts.
+     - serious
+     - The vertex bound also applies at launch.
+     - ``bound``
+   * - R2
+     - A compare result loses the lane write port to a write-back and has
+       no storage, so it is dropped, or its slot reads the word before the
+       write.
+     - serious
+     - A held compare register in each slot; compare pending clears only
+       with the write; a result with nothing pending is a recorded stray.
+     - ``control``, ``random``; pipeline Murphi model; RTL assertion that no
+       word is read and written in one cycle
+   * - R3
+     - A push writes two context words and a loop back-edge reads one and
+       writes two, but port B gives one write a cycle, so a write was lost.
+       A pop's stack word lacked the lane input index.
+     - serious
+     - Such instructions keep their slot in flight and take skipped picks
+       for their extra accesses; every lane word carries the input index.
+     - ``control``, ``branching``; pipeline Murphi model
+   * - R4
+     - The AHB reset passed a synchronizer, so the first transfer after the
+       bus left reset was lost.
+     - serious
+     - ``fab_rst_n`` is used directly; its recovery and removal are timed.
+     - ``reset_fab``, ``reset_both``; sign-off recovery and removal
+   * - R5
+     - After a core reset alone, a texture return for the old quad reaches
+       the new quad in the same slot.
+     - serious
+     - Integration rule: the core reset also resets the SIMD and the
+       texture path.
+     - ``reset_core``; accounting Murphi model
+   * - R6
+     - The four cells banned by the next kit release would be placed by
+       hundreds, and replacing them would exceed the ECO's 10% limit.
+     - serious
+     - The four cells are kept out of synthesis and every repair step.
+     - banned-cell count on every netlist of the flow
+   * - R7
+     - A reset of one side breaks the handshake, which then replays or
+       invents a transfer, and the core's configuration differs from the
+       registers.
+     - moderate
+     - Each side sees the other's reset and ignores its requests while it
+       is in reset; the configuration is sent again after either reset;
+       launches wait for it.
+     - ``reset_core``, ``reset_fab``, ``reset_cross``
+   * - R8
+     - A stray return in the cycle a load of the same slot is decoded left
+       the counter at zero.
+     - moderate
+     - The stray return is dropped and recorded, the increment still
+       applies.
+     - ``errors``; accounting Murphi model
+   * - R9
+     - An asynchronous core reset during a program-store write corrupts
+       another instruction.
+     - moderate
+     - Superseded by R15: the whole core takes a synchronous reset.
+     - ``reset_cross``
+   * - R10
+     - The SRAM clock offset was sized for hold at the fast corner, but
+       SRAM hold at slow is 0.80 to 1.03 ns.
+     - moderate
+     - The offset is sized at the slow corner.
+     - sign-off hold at slow and fast; hold-buffer share of cell area
+   * - R11
+     - The south-west region and the fetch channel could not hold their
+       logic, and the select loop's wire was underestimated.
+     - moderate
+     - A larger scoreboard region, a 160 um fetch channel, new macro places
+       and a 1.3 mm wire budget.
+     - placement timing and congestion of the first placement
+   * - R12
+     - Skipped picks cost issue cycles that no slot count recovers.
+     - moderate
+     - The 0.95 target holds on the stated workload; the branching rate is
+       reported.
+     - ``workload`` (FIGURE issue_rate), ``branching`` (FIGURE
+       branch_rate)
+   * - R13
+     - The planned cell count lies below about 31,000, and no accepted slot
+       count raises it.
+     - moderate
+     - 64 slots if nearest; the planned size is corrected from the count.
+     - first synthesis count
+   * - R14
+     - A ``TEX`` or ``CMP`` whose lane mask is zero raised the counter or
+       set compare pending, but a SIMD with no active lane answers nothing,
+       so the slot waited for ever.
+     - serious
+     - The counter rises and compare pending sets only with a nonzero mask,
+       and the interface states that such an operation gets no response.
+     - ``errors``; accounting Murphi model
+   * - R15
+     - A core reset falling during a program-store write cleared the
+       address flops at once while the enable flop wrote at the next edge,
+       or changed the address inside the SRAM's hold window.
+     - serious
+     - Assertion and release of the core reset both pass the synchronizer,
+       and every core register is reset synchronously.
+     - ``reset_cross``, with read-back of the store
+   * - R16
+     - A fabric reset cleared the held address and data while the core,
+       which had already seen the request, took them.
+     - serious
+     - Held data of the crossings has no reset and changes only with a new
+       request; the core completes a taken store access within seven core
+       cycles; the fabric reset lasts at least four ``fab_clk`` cycles.
+     - ``reset_cross``
