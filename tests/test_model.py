@@ -244,3 +244,412 @@ def test_launch_queue_ready_and_operation_fields():
     assert fields["ra"] == 63 << 5 | 2 and fields["rb"] == 63 << 5 | 3
     assert fields["opcode"] == isa.ALU
     assert [outputs["issue_slot"] for cycle, outputs in bench.issues()][:2] == [63, 62]
+
+
+# texture counter and wait
+
+def run_until_event(bench, name, limit=200, **match):
+    bench.until(lambda: bench.events(name, **match), limit)
+    return bench.cycles(name, **match)[0]
+
+
+def test_texture_wait_releases_two_cycles_after_the_return():
+    program = [isa.tex(wait=1), isa.alu(func=2), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(12)
+    assert bench.cycles("pick", slot=63) == [picked]
+    assert bench.model.slot_state(63).counter == 1
+
+    sampled = bench.cycle
+    bench.core(1, tex_valid=1, tex_slot=63)
+    bench.core(6)
+    assert bench.cycles("pick", slot=63) == [picked, sampled + 2]
+    assert bench.model.slot_state(63).counter == 0
+
+
+def test_texture_without_wait_does_not_stall():
+    program = [isa.tex(), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(8)
+    assert bench.cycles("pick", slot=63)[:2] == [picked, picked + 5]
+    assert bench.model.slot_state(63).counter == 1
+
+
+def test_zero_mask_texture_and_compare_get_no_counter_or_pending():
+    program = [isa.tex(wait=1), isa.cmp(pdst=1), isa.alu(), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench, word=records(active=0))
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(20)
+    assert bench.cycles("pick", slot=63)[:4] == [picked, picked + 5, picked + 10, picked + 15]
+    state = bench.model.slot_state(63)
+    assert state.counter == 0 and state.compare_pending == 0
+    masks = [outputs["issue_mask"] for cycle, outputs in bench.issues()]
+    assert masks[:2] == [0, 0]
+
+
+def test_texture_counter_limit_of_fifteen():
+    program = [isa.tex()] * 16 + [isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    bench.core(120)
+    # the slot is not ready with a count of 15, so the sixteenth load waits
+    assert len(bench.cycles("pick", slot=63)) == 15
+    assert bench.model.slot_state(63).counter == 15
+    sampled = bench.cycle
+    bench.core(1, tex_valid=1, tex_slot=63)
+    bench.core(4)
+    assert bench.cycles("pick", slot=63)[-1] == sampled + 2
+
+
+# compare results
+
+def test_compare_result_writes_predicate_of_masked_lanes():
+    program = [isa.cmp(pdst=3), isa.alu(guard=3), isa.alu(guard=3, negate=1), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench, word=records(active=0b0111))
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(10)
+    assert bench.cycles("pick", slot=63) == [picked]
+    assert bench.model.slot_state(63).compare_pending == 1
+
+    sampled = bench.cycle
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=3, cmp_result=0b1110)
+    bench.core(20)
+    # stored at sampled + 1, written at sampled + 2, picked at sampled + 3
+    assert bench.cycles("compare_write", slot=63) == [sampled + 2]
+    assert bench.cycles("pick", slot=63)[1] == sampled + 3
+    masks = [outputs["issue_mask"] for cycle, outputs in bench.issues()]
+    # lane 3 is inactive, so its result bit is ignored
+    assert masks == [0b0111, 0b0110, 0b0001, 0b0111]
+
+
+def test_compare_predicate_zero_changes_no_bit():
+    program = [isa.cmp(pdst=0), isa.alu(guard=0), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    run_until_event(bench, "pick", slot=63)
+    bench.core(10)
+    sampled = bench.cycle
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=0, cmp_result=0)
+    bench.core(10)
+    assert bench.cycles("pick", slot=63)[1] == sampled + 3
+    assert [outputs["issue_mask"] for cycle, outputs in bench.issues()][:2] == [0xF, 0xF]
+
+
+def test_held_compare_waits_for_decode_lane_write_and_blocks_launch():
+    fragment = [isa.alu()] * 3 + [isa.if_block(), isa.endif()] + [isa.alu()] * 30 + [isa.end()]
+    vertex = [isa.cmp(pdst=1), isa.alu(guard=1), isa.end()]
+    bench = ready_bench(program=fragment, vertex_program=vertex)
+    bench.core(1, frag_valid=1, frag_data=records(), vtx_valid=1, vtx_data=records())
+    if_pick = run_until_event(bench, "pick", slot=63, limit=100) + 15
+    # the result is held in cycle if_pick + 4, when the IF's P4 takes the lane write port
+    while bench.cycle < if_pick + 2:
+        bench.core()
+    assert bench.cycles("pick", slot=63)[:4] == [if_pick - 15, if_pick - 10, if_pick - 5, if_pick]
+    assert bench.model.slot_state(0).compare_pending == 1
+    bench.core(1, cmp_valid=1, cmp_slot=0, cmp_pred=1, cmp_result=0b0011)
+    # a fragment quad reaches its queue's head in the same cycle and must wait too
+    bench.core(1, frag_valid=1, frag_data=records())
+    bench.core(8)
+    assert bench.cycles("compare_write", slot=0) == [if_pick + 5]
+    assert bench.cycles("pick", slot=0)[1] == if_pick + 6
+    assert bench.cycles("launch")[-1] == if_pick + 6
+
+
+def test_stray_compare_results():
+    program = [isa.cmp(pdst=2), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    # no compare is pending yet
+    while bench.cycle < picked + 3:
+        bench.core()
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=2, cmp_result=1)
+    bench.core(6)
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=2, cmp_result=1)
+    # the second result finds one already held
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=2, cmp_result=1)
+    bench.core(3)
+    assert len(bench.events("stray_compare", slot=63)) == 2
+    assert bench.cycles("compare_write", slot=63) == [picked + 12]
+
+
+def test_stray_texture_returns_and_decode_collision():
+    program = [isa.tex(wait=1), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    bench.core(1, tex_valid=1, tex_slot=5)
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    # a return acting in the TEX's P4 cycle finds a zero counter: it is stray, and the load still counts
+    while bench.cycle < picked + 3:
+        bench.core()
+    bench.core(1, tex_valid=1, tex_slot=63)
+    bench.core(10)
+    assert bench.model.slot_state(63).counter == 1
+    assert bench.cycles("pick", slot=63) == [picked]
+    assert [details["slot"] for cycle, details in bench.events("stray_texture")] == [5, 63]
+
+    sampled = bench.cycle
+    bench.core(1, tex_valid=1, tex_slot=63)
+    bench.core(4)
+    assert bench.cycles("pick", slot=63) == [picked, sampled + 2]
+
+    # the error record reaches ERROR with the first tag
+    response = bench.ahb(0x2014)
+    assert response["rdata"] == 5 << 8 | 1
+
+
+def test_stray_texture_and_compare_in_one_cycle_keep_the_texture_tag():
+    bench = ready_bench(program=LONG_NOPS)
+    bench.core(1, tex_valid=1, tex_slot=7, cmp_valid=1, cmp_slot=9)
+    bench.core(40)
+    assert bench.ahb(0x2014)["rdata"] == 7 << 8 | 3
+    bench.ahb(0x2014, 1, 1)
+    assert bench.ahb(0x2014)["rdata"] == 7 << 8 | 2
+    bench.ahb(0x2014, 1, 2)
+    # the tag stays until a new first error replaces it
+    assert bench.ahb(0x2014)["rdata"] == 7 << 8
+    bench.core(1, cmp_valid=1, cmp_slot=12)
+    bench.core(40)
+    assert bench.ahb(0x2014)["rdata"] == 12 << 8 | 2
+
+
+def test_error_write_and_new_error_at_one_edge():
+    bench = ready_bench(program=LONG_NOPS)
+    bench.core(1, tex_valid=1, tex_slot=3)
+    bench.core(40)
+    model = bench.model
+    assert model.error_register == 1
+    # present the snapshot and a clearing write at the same fabric edge
+    model.error_register = 1
+    model.snapshot = {"resident": 0, "idle": 1, "errors": 1, "tag": 4}
+    model.status_request_sync = [1, 1]
+    model.status_ack = 0
+    model.phase = {"kind": "write", "address": 0x2014}
+    model.fab_edge({"ahb_hwdata": 1})
+    assert model.error_register == 1 and model.error_register_tag == 4
+
+
+# control flow
+
+def test_if_else_endif_masks_and_skipped_picks():
+    program = [
+        isa.if_block(guard=1),
+        isa.alu(func=1),
+        isa.else_block(),
+        isa.alu(func=2),
+        isa.endif(),
+        isa.alu(func=3),
+        isa.end(),
+    ]
+    predicates = (1, 0, 1, 0)
+    bench = ready_bench(program=program)
+    launch(bench, word=records(predicates=predicates))
+    bench.core(80)
+    issued = [(outputs["issue_mask"], isa.operation_fields(outputs["issue_op"])) for cycle, outputs in bench.issues()]
+    masks = [mask for mask, fields in issued]
+    depths = [fields["depth"] for mask, fields in issued]
+    assert masks == [0b0101, 0b0101, 0b0101, 0b1010, 0b1010, 0b1111, 0b1111]
+    assert depths == [0, 1, 1, 1, 1, 0, 0]
+    assert [fields["control"] for mask, fields in issued] == [1, 0, 1, 0, 1, 0, 1]
+
+    picks = bench.cycles("pick", slot=63)
+    gaps = [later - earlier for earlier, later in zip(picks, picks[1:])]
+    assert gaps == [10, 5, 10, 5, 10, 5]
+    assert [details["access"] for cycle, details in bench.events("skip")] == ["if", "else", "endif"]
+    assert [cycle - picks[index] for cycle, index in zip(bench.cycles("skip"), (0, 2, 4))] == [5, 5, 5]
+
+
+def test_nested_if_with_negate_and_empty_mask():
+    program = [
+        isa.if_block(guard=1),
+        isa.if_block(guard=2, negate=1),
+        isa.alu(),
+        isa.else_block(),
+        isa.alu(),
+        isa.endif(),
+        isa.alu(),
+        isa.else_block(),
+        isa.alu(),
+        isa.endif(),
+        isa.alu(),
+        isa.end(),
+    ]
+    # lane k holds P1 in bit 0 and P2 in bit 1 of its predicates
+    predicates = (0b01, 0b11, 0b00, 0b10)
+    bench = ready_bench(program=program)
+    launch(bench, word=records(predicates=predicates))
+    bench.core(150)
+    masks = [outputs["issue_mask"] for cycle, outputs in bench.issues()]
+    assert masks == [
+        0b0011,  # IF P1
+        0b0001,  # IF not P2 within P1
+        0b0001,
+        0b0001,  # ELSE
+        0b0010,
+        0b0010,  # ENDIF
+        0b0011,
+        0b0011,  # ELSE
+        0b1100,
+        0b1100,  # ENDIF
+        0b1111,
+        0b1111,
+    ]
+
+
+def test_push_at_depth_three_and_pop_at_depth_zero_act_as_nop():
+    program = [isa.endif(), isa.else_block(), isa.endloop()]
+    program += [isa.if_block()] * 3 + [isa.loop(5), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    bench.core(90)
+    picks = bench.cycles("pick", slot=63)
+    gaps = [later - earlier for earlier, later in zip(picks, picks[1:])]
+    assert gaps == [5, 5, 5, 10, 10, 10, 5, 5]
+    depths = [isa.operation_fields(outputs["issue_op"])["depth"] for cycle, outputs in bench.issues()]
+    assert depths == [0, 0, 0, 0, 1, 2, 3, 3, 3]
+
+
+@pytest.mark.parametrize("count, trips", [(3, 3), (1, 1), (0, 1), (2, 2)])
+def test_loop_trip_counts_and_endloop_skips(count, trips):
+    program = [isa.loop(count), isa.alu(func=5), isa.endloop(), isa.alu(func=6), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    bench.core(60 + 20 * trips)
+    functions = [isa.operation_fields(outputs["issue_op"])["func"] for cycle, outputs in bench.issues()]
+    assert functions.count(5) == trips
+    assert functions[-2:] == [6, 0]
+    assert bench.model.resident_count() == 0
+
+    picks = bench.cycles("pick", slot=63)
+    opcodes = [isa.operation_fields(outputs["issue_op"])["opcode"] for cycle, outputs in bench.issues()]
+    gaps = []
+    for index, opcode in enumerate(opcodes[:-1]):
+        if opcode == isa.ENDLOOP:
+            gaps.append(picks[index + 1] - picks[index])
+    # an ENDLOOP that jumps back costs two skipped picks and one that leaves costs one
+    assert gaps == [15] * (trips - 1) + [10]
+    skips = [details["access"] for cycle, details in bench.events("skip")]
+    assert skips == ["loop"] + ["endloop", "endloop_back"] * (trips - 1) + ["endloop"]
+
+
+def test_nested_loops_three_levels():
+    program = [
+        isa.loop(2),
+        isa.loop(3),
+        isa.loop(2),
+        isa.alu(func=7),
+        isa.endloop(),
+        isa.endloop(),
+        isa.endloop(),
+        isa.end(),
+    ]
+    bench = ready_bench(program=program)
+    launch(bench)
+    bench.core(800)
+    functions = [isa.operation_fields(outputs["issue_op"])["func"] for cycle, outputs in bench.issues()]
+    assert functions.count(7) == 12
+    assert bench.model.resident_count() == 0
+
+
+def test_jump():
+    program = [isa.jmp(5), isa.alu(func=1), isa.end(), isa.nop(), isa.nop(), isa.alu(func=2), isa.jmp(2)]
+    bench = ready_bench(program=program)
+    launch(bench)
+    bench.core(40)
+    opcodes = [isa.operation_fields(outputs["issue_op"])["opcode"] for cycle, outputs in bench.issues()]
+    assert opcodes == [isa.JMP, isa.ALU, isa.JMP, isa.END]
+
+
+# vertex bound
+
+@pytest.mark.parametrize("bound, order", [(2, "FFVFFVFF"), (1, "FVFVFVFV"), (0, "VVVVVVVV")])
+def test_vertex_bound_at_launch(bound, order):
+    bench = ready_bench(program=LONG_NOPS, vertex_program=LONG_NOPS, bound=bound)
+    start = bench.cycle
+    for _ in range(8):
+        bench.core(1, frag_valid=1, frag_data=records(), vtx_valid=1, vtx_data=records())
+    launches = bench.events("launch")
+    assert [cycle for cycle, details in launches] == list(range(start + 1, start + 8))
+    assert "".join("F" if details["queue"] else "V" for cycle, details in launches) == order[:7]
+    fragment_slots = [details["slot"] for cycle, details in launches if details["queue"]]
+    vertex_slots = [details["slot"] for cycle, details in launches if not details["queue"]]
+    assert fragment_slots == list(range(63, 63 - len(fragment_slots), -1))
+    assert vertex_slots == list(range(len(vertex_slots)))
+
+
+@pytest.mark.parametrize("bound", [0, 1, 3])
+def test_vertex_bound_at_pick(bound):
+    bench = ready_bench(program=[isa.alu()] * 200, vertex_program=[isa.alu()] * 200, bound=bound)
+    for _ in range(8):
+        bench.core(1, frag_valid=1, frag_data=records())
+    bench.core(1, vtx_valid=1, vtx_data=records())
+    bench.core(100)
+    vertex_picks = bench.cycles("pick", slot=0)
+    gaps = {later - earlier for earlier, later in zip(vertex_picks[2:], vertex_picks[3:])}
+    # the vertex quad is ready five cycles after each pick and then lets exactly `bound` fragment picks pass
+    assert gaps == {5 + bound}
+    assert len(bench.cycles("pick")) == bench.cycle - bench.cycles("pick")[0]
+
+
+# end and free
+
+def test_free_waits_for_texture_counter():
+    program = [isa.tex(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(20)
+    assert bench.model.slot_state(63).resident == 1
+    assert bench.model.slot_state(63).end_pending == 1
+    assert bench.model.outputs()["frag_ready"] == 1
+    sampled = bench.cycle
+    bench.core(1, tex_valid=1, tex_slot=63)
+    bench.core(1)
+    assert bench.model.slot_state(63).resident == 1
+    bench.core(1)
+    assert bench.cycles("free") == [sampled + 2]
+    assert bench.model.slot_state(63).resident == 0
+
+
+def test_end_after_compare_and_slot_reuse():
+    program = [isa.cmp(pdst=1), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    run_until_event(bench, "pick", slot=63)
+    bench.core(20)
+    assert bench.model.slot_state(63).resident == 1
+    # a quad launched now takes the next free slot down
+    launch(bench)
+    bench.core(2)
+    assert bench.events("launch")[-1][1]["slot"] == 62
+    sampled = bench.cycle
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=1, cmp_result=0xF)
+    bench.core(10)
+    # a slot with compare pending is never picked, so END follows the write at sampled + 2
+    assert bench.cycles("compare_write", slot=63) == [sampled + 2]
+    assert bench.cycles("pick", slot=63)[-1] == sampled + 3
+    assert bench.cycles("free", slot=63) == [sampled + 8]
+
+
+def test_end_frees_at_the_edge_after_its_decode():
+    bench = ready_bench(program=[isa.end()])
+    launch(bench)
+    picked = run_until_event(bench, "pick", slot=63)
+    bench.core(8)
+    assert bench.cycles("free", slot=63) == [picked + 5]
+
+
+def test_free_slot_search_with_fewer_slots():
+    bench = ready_bench(program=[isa.alu()] * 100, slots=48)
+    launch(bench)
+    bench.core(3)
+    assert bench.events("launch")[0][1]["slot"] == 47
+    bench.core(1, tex_valid=1, tex_slot=50)
+    bench.core(2)
+    assert [details["slot"] for cycle, details in bench.events("stray_texture")] == [50]
