@@ -493,8 +493,9 @@ module tsq_tb;
   initial begin
     core_clk = 1'b0;
     fab_clk = 1'b0;
-    core_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+    // both resets fall at times that the vectors give, so that the first fall is an edge
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     vtx_valid = 1'b0;
     vtx_data = '0;
     frag_valid = 1'b0;
