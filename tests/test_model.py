@@ -60,6 +60,7 @@ class Bench:
         self.core_inputs = {"core_rst_n": 1}
         self.fabric_level = 1
         self.core_outputs = []
+        self.fabric_outputs = []
 
     @property
     def cycle(self):
@@ -72,6 +73,7 @@ class Bench:
             values.update(self.master.inputs(outputs, self.model.fabric_cycle))
         self.model.fab_edge(values)
         self.fabric_time += FABRIC_PERIOD
+        self.fabric_outputs.append((self.model.fabric_cycle, self.model.outputs()))
 
     def core(self, count=1, **once):
         for _ in range(count):
@@ -92,6 +94,8 @@ class Bench:
 
     def fabric_reset(self, level):
         self.fabric_level = level
+        if not level:
+            self.master.data_phase = None
         self.model.fab_reset(level)
 
     def until(self, condition, limit=2000):
@@ -114,7 +118,7 @@ class Bench:
         self.fabric_reset(1)
         self.core(4)
         self.core_inputs["core_rst_n"] = 1
-        self.core(4)
+        self.until(lambda: not self.crossing_busy() and not any(self.model.core_reset_sync))
 
     def configure(self, enable=1, vertex_base=0, fragment_base=0, bound=0):
         self.ahb(0x2004, 1, vertex_base)
@@ -653,3 +657,287 @@ def test_free_slot_search_with_fewer_slots():
     bench.core(1, tex_valid=1, tex_slot=50)
     bench.core(2)
     assert [details["slot"] for cycle, details in bench.events("stray_texture")] == [50]
+
+
+def test_launch_ready_falls_with_two_quads_queued():
+    bench = ready_bench(program=[isa.alu()] * 300, slots=48)
+    for _ in range(48):
+        bench.core(1, frag_valid=1, frag_data=records())
+    bench.core(2)
+    assert bench.model.resident_count() == 48
+    assert bench.model.outputs()["frag_ready"] == 1
+    bench.core(1, frag_valid=1, frag_data=records())
+    assert bench.model.outputs()["frag_ready"] == 1
+    bench.core(1, frag_valid=1, frag_data=records())
+    assert bench.model.outputs()["frag_ready"] == 0
+    bench.core(1, frag_valid=1, frag_data=records(active=0))
+    assert len(bench.model.fragment_queue) == 2
+    assert bench.model.outputs()["vtx_ready"] == 1
+
+
+# AHB registers
+
+def test_register_write_then_read_back_to_back():
+    bench = Bench()
+    bench.reset()
+    master = bench.master
+    master.queue(0x2004, 1, 0xFFFFFFFF)
+    master.queue(0x2004)
+    master.queue(0x200C, 1, 0x1FF)
+    master.queue(0x200C)
+    master.queue(0x2018, 1, 0x55)
+    master.queue(0x2018)
+    master.queue(0x2010, 1, 0x55)
+    bench.until(lambda: not master.busy())
+    responses = master.responses
+    assert [response["resp"] for response in responses] == [0] * 7
+    assert [response["rdata"] for response in responses if not response["write"]] == [0x3FF, 0xFF, 0]
+    # every transfer completes one cycle after its address phase
+    assert all(response["cycle"] == response["start"] + 1 for response in responses)
+    assert all(response["cycle"] == earlier["cycle"] + 1 for earlier, response in zip(responses, responses[1:]))
+    # read data shows only in the last cycle of a read's data phase
+    bench.fabric(2)
+    assert bench.model.outputs()["ahb_hrdata"] == 0
+
+
+def test_status_reports_resident_quads_and_idle():
+    bench = ready_bench(program=[isa.alu()] * 100, vertex_program=[isa.alu()] * 100)
+    assert bench.ahb(0x2010)["rdata"] == 1 << 8
+    launch(bench)
+    launch(bench, "vtx")
+    bench.core(40)
+    assert bench.ahb(0x2010)["rdata"] == 2
+
+
+def test_idle_transfers_and_error_responses():
+    bench = Bench()
+    bench.reset()
+    master = bench.master
+    master.queue(0x2000, 1, 1, trans=0)
+    master.queue(0x2000, 1, 1, size=1)
+    master.queue(0x2002, 0)
+    master.queue(0x2040, 0)
+    master.queue(0x3FFC, 1, 5)
+    master.queue(0x0001, 0)
+    bench.until(lambda: not master.busy())
+    assert [response["resp"] for response in master.responses] == [1, 1, 1, 1, 1]
+    assert [response["cycle"] - response["start"] for response in master.responses] == [2] * 5
+    assert bench.model.ctrl_enable == 0
+
+    # ERROR: hresp high with hreadyout low, then both high
+    master.queue(0x2044, 0)
+    bench.fabric(3)
+    shape = [(outputs["ahb_hresp"], outputs["ahb_hreadyout"]) for cycle, outputs in bench.fabric_outputs[-3:]]
+    assert shape == [(1, 0), (1, 1), (0, 1)]
+
+
+# program store through both crossings
+
+def store_transfer(bench, address, write=0, data=0):
+    master = bench.master
+    master.queue(address, write, data)
+    bench.until(lambda: not master.busy())
+    return master.responses[-1]
+
+
+def test_store_write_and_read_through_both_crossings():
+    bench = Bench()
+    bench.reset()
+    bench.until(lambda: not bench.crossing_busy())
+    word = isa.alu(func=33, rd=4, imm=77)
+    low, high = isa.store_halves(word)
+
+    write = store_transfer(bench, isa.store_address(600, 0), 1, low)
+    accepted = bench.cycles("store_accept")[-1]
+    raised = edge_time_fabric(write["start"] + 1)
+    assert accepted == core_edges_after(raised, 3)
+    assert bench.cycles("store_done")[-1] == accepted + 4
+    assert bench.cycles("skip")[-1] == accepted + 1
+    seen = fabric_edges_after(edge_time_core(accepted + 4), 3)
+    assert write["cycle"] == seen + 1
+    assert write["resp"] == 0 and write["cycle"] - write["start"] > 5
+
+    store_transfer(bench, isa.store_address(600, 1), 1, high)
+    assert bench.model.program_store[600] == [low, high]
+
+    read = store_transfer(bench, isa.store_address(600, 1))
+    assert read["rdata"] == high and read["resp"] == 0
+    hold = [outputs for cycle, outputs in bench.fabric_outputs if read["start"] < cycle <= read["cycle"]]
+    assert [outputs["ahb_hreadyout"] for outputs in hold] == [0] * (len(hold) - 1) + [1]
+    assert [outputs["ahb_hrdata"] for outputs in hold] == [0] * (len(hold) - 1) + [high]
+
+    # the written instruction runs
+    bench.configure(enable=1, vertex_base=600)
+    bench.model.program_store[601] = list(isa.store_halves(isa.end()))
+    launch(bench, "vtx")
+    bench.core(12)
+    fields = isa.operation_fields(bench.issues()[0][1]["issue_op"])
+    assert fields["func"] == 33 and fields["imm"] == 77
+
+
+def test_store_access_waits_for_configuration_transfer():
+    bench = Bench()
+    bench.reset()
+    bench.until(lambda: not bench.crossing_busy())
+    bench.master.queue(0x2000, 1, 1)
+    bench.master.queue(isa.store_address(3, 0), 1, 0x1234)
+    bench.until(lambda: not bench.master.busy())
+    kinds = [event for cycle, event, details in bench.model.trace if event in ("config", "store_accept")]
+    assert kinds[-2:] == ["config", "store_accept"]
+    assert bench.model.program_store[3][0] == 0x1234
+
+
+def test_store_read_of_unwritten_half_is_unknown():
+    bench = Bench()
+    bench.reset()
+    with pytest.raises(UnknownValueError):
+        store_transfer(bench, isa.store_address(9, 0))
+
+
+def test_store_skip_goes_before_control_flow_access():
+    program = [isa.alu()] * 3 + [isa.if_block(), isa.endif()] + [isa.alu()] * 60 + [isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    if_pick = run_until_event(bench, "pick", slot=63) + 15
+    model = bench.model
+    bench.until(lambda: bench.cycle == if_pick + 4)
+    # a store access accepted at the IF's P4 edge waits in the same cycle as the IF's entry
+    model.request_sync = [1, 1]
+    model.held = {"kind": "store", "write": 1, "index": 700, "half": 0, "value": 5}
+    model.fabric_reset_sync = [0, 0]
+    bench.core()
+    bench.core(10)
+    skips = bench.events("skip")
+    assert [(cycle, details["access"]) for cycle, details in skips[-2:]] == [(if_pick + 5, "store"), (if_pick + 6, "if")]
+    assert bench.cycles("pick", slot=63)[-1] == if_pick + 11
+
+
+# resets
+
+def test_power_up_state_is_unknown():
+    model = TsqModel()
+    outputs = model.outputs()
+    assert outputs["issue_valid"] is None and outputs["ahb_hreadyout"] is None
+    assert outputs["scan_out"] == 0
+    model.core_edge({"core_rst_n": 0})
+    model.core_edge({"core_rst_n": 0})
+    assert model.outputs()["vtx_ready"] is None
+    # the third edge after core_rst_n falls is the first that resets
+    model.core_edge({"core_rst_n": 0})
+    assert model.outputs()["vtx_ready"] == 0 and model.outputs()["issue_valid"] == 0
+    model.fab_reset(0)
+    outputs = model.outputs()
+    assert (outputs["ahb_hrdata"], outputs["ahb_hreadyout"], outputs["ahb_hresp"]) == (0, 1, 0)
+
+
+def test_fetch_of_unwritten_instruction_is_unknown():
+    bench = ready_bench(program=[isa.alu()])
+    launch(bench)
+    with pytest.raises(UnknownValueError):
+        bench.core(20)
+
+
+def test_core_reset_timing_and_configuration_resend():
+    bench = ready_bench(program=[isa.alu()] * 300)
+    launch(bench)
+    bench.core(20)
+    assert bench.model.outputs()["issue_valid"] in (0, 1)
+    configs = len(bench.events("config"))
+
+    fall = bench.cycle
+    bench.core_inputs["core_rst_n"] = 0
+    bench.core(8)
+    bench.core_inputs["core_rst_n"] = 1
+    rise = bench.cycle
+    resets = [cycle for cycle in bench.cycles("reset") if cycle >= fall]
+    assert resets[0] == fall + 2
+    outputs = dict(bench.core_outputs)
+    assert outputs[fall + 2]["issue_valid"] in (0, 1)
+    assert all(outputs[cycle]["issue_valid"] == 0 for cycle in range(fall + 3, rise + 1))
+    assert all(outputs[cycle]["frag_ready"] == 0 for cycle in range(fall + 3, rise + 1))
+
+    # the fabric sees the core in reset
+    assert bench.ahb(0x2010)["rdata"] == 1 << 9
+    bench.core(1)
+    assert max(bench.cycles("reset")) == rise + 1
+    assert bench.model.resident_count() == 0
+
+    # the configuration is sent again and the links accept quads once it has arrived
+    bench.until(lambda: bench.model.outputs()["frag_ready"])
+    config = bench.events("config")[configs:]
+    assert len(config) == 1 and config[0][1]["enable"] == 1 and config[0][1]["vertex_base"] == 512
+    assert bench.ahb(0x2000)["rdata"] == 1
+    bench.until(lambda: bench.ahb(0x2010)["rdata"] == 1 << 8)
+
+
+def test_store_access_during_core_reset_gets_error():
+    bench = Bench()
+    bench.reset()
+    bench.core_inputs["core_rst_n"] = 0
+    bench.core(12)
+    response = store_transfer(bench, isa.store_address(1, 0), 1, 7)
+    assert response["resp"] == 1 and response["cycle"] - response["start"] == 2
+    assert bench.model.program_store[1] == [None, None]
+    # register accesses still work
+    bench.ahb(0x2004, 1, 9)
+    assert bench.ahb(0x2004)["rdata"] == 9
+
+
+def test_core_reset_while_store_access_waits():
+    bench = Bench()
+    bench.reset()
+    bench.master.queue(isa.store_address(2, 0), 1, 7)
+    bench.fabric(1)
+    bench.core_inputs["core_rst_n"] = 0
+    bench.core(10)
+    bench.core_inputs["core_rst_n"] = 1
+    bench.until(lambda: not bench.master.busy())
+    response = bench.master.responses[-1]
+    assert response["resp"] == 1
+    # the fabric dropped its request before the core could take it
+    assert not bench.events("store_accept")
+    bench.until(lambda: not bench.crossing_busy() and not any(bench.model.core_reset_sync))
+    assert store_transfer(bench, isa.store_address(2, 0), 1, 8)["resp"] == 0
+    assert bench.model.program_store[2][0] == 8
+
+
+def test_fabric_reset_alone():
+    bench = ready_bench(program=[isa.alu()] * 300, bound=5)
+    launch(bench)
+    bench.core(1, tex_valid=1, tex_slot=3)
+    bench.core(40)
+    assert bench.ahb(0x2014)["rdata"] == 3 << 8 | 1
+    issued = bench.model.issued
+    start = bench.cycle
+
+    bench.fabric_reset(0)
+    outputs = bench.model.outputs()
+    assert (outputs["ahb_hrdata"], outputs["ahb_hreadyout"], outputs["ahb_hresp"]) == (0, 1, 0)
+    bench.fabric(4)
+    bench.fabric_reset(1)
+    # an access in the first cycle after the release is taken
+    bench.master.queue(0x2004, 1, 0x21)
+    bench.fabric(1)
+    assert bench.master.data_phase["start"] == bench.model.fabric_cycle - 1
+    assert bench.ahb(0x2004)["rdata"] == 0x21
+    assert bench.ahb(0x200C)["rdata"] == 0
+    assert bench.ahb(0x2014)["rdata"] == 0
+
+    # the zero configuration stops launches and resident quads run on
+    bench.until(lambda: bench.model.enable == 0 and bench.model.bound == 0 and bench.model.vertex_base == 0x21)
+    assert bench.model.outputs()["frag_ready"] == 0
+    assert bench.model.issued - issued >= (bench.cycle - start) // 5 - 1
+    assert bench.model.resident_count() == 1
+
+
+def test_fabric_reset_during_configuration_transfer_never_replays():
+    bench = ready_bench(program=LONG_NOPS)
+    configs = len(bench.events("config"))
+    bench.ahb(0x200C, 1, 4)
+    bench.fabric_reset(0)
+    bench.fabric(4)
+    bench.fabric_reset(1)
+    bench.until(lambda: not bench.crossing_busy(), 400)
+    sent = [details for cycle, details in bench.events("config")[configs:]]
+    assert sent[-1]["bound"] == 0 and sent[-1]["enable"] == 0
+    assert all(details["bound"] in (0, 4) for details in sent)
