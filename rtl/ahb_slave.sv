@@ -71,9 +71,9 @@ module ahb_slave (
   logic store_pending_next;
   logic error_first;
 
-  // the acknowledge wins over a core reset seen at the same edge, because the access was made
+  // a core reset seen at the acknowledge edge still ends the access with ERROR
   assign store_pending_next = store_start || (store_pending && !store_ack && !core_in_reset);
-  assign error_first = error_start || (store_pending && !store_ack && core_in_reset);
+  assign error_first = error_start || (store_pending && core_in_reset);
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin

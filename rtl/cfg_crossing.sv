@@ -78,7 +78,7 @@ module cfg_crossing (
 
   assign crossing_free = !req && !ack_seen && !core_in_reset;
   assign raise = crossing_free && (config_dirty || store_pending);
-  assign store_ack = req && held_store && ack_seen;
+  assign store_ack = req && held_store && ack_seen && !core_in_reset;
 
   // a register write at the sending edge keeps the configuration dirty, so it is sent again
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
@@ -150,7 +150,7 @@ module cfg_crossing (
     end else begin
       armed <= armed || !req_seen;
       busy <= accept_store || (busy && !store_done);
-      ack <= accept_config || store_done || (ack && req_seen);
+      ack <= req_seen && (accept_config || store_done || ack);
       store_req <= accept_store || (store_req && !store_grant);
     end
   end
