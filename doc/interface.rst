@@ -330,7 +330,7 @@ gets a two-cycle ERROR response.
      - R/W1C
      - Bit 0 stray texture return, bit 1 stray compare result (write 1 to
        clear), bits 13 to 8 slot tag of the first error since both bits were
-       clear.
+       clear. The tag reads zero while both bits are clear.
    * - 0x2018 to 0x203F
      - reserved
      - R/W
