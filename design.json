@@ -31,7 +31,11 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "tsq_tb", "files": ["tb/tsq_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 8,
+            "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=ahb", "+test=errors",
+                         "+test=bound", "+test=control", "+test=branching", "+test=resets",
+                         "+test=reset_core_crossing", "+test=reset_fab_crossing"],
+            "timescale": "1ns/1ps"},
   "spec": "doc/spec.rst",
   "model": "model/tsq_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
