@@ -23,7 +23,7 @@ vectors:
 
 $(BENCH_DIR)/verilator/Vtsq_tb: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module tsq_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vtsq_tb \
 		$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1
 
