@@ -16,6 +16,7 @@ CORE_INPUTS = {
     "cmp_result": 0,
     "scan_en": 0,
     "test_mode": 0,
+    "scan_in": 0,
 }
 
 FABRIC_INPUTS = {
@@ -27,6 +28,7 @@ FABRIC_INPUTS = {
     "ahb_hwdata": 0,
     "ahb_hready": 1,
     "fab_rst_n": 1,
+    "scan_in": 0,
 }
 
 CORE_OUTPUTS = ("vtx_ready", "frag_ready", "issue_valid", "issue_slot", "issue_op", "issue_mask")
@@ -124,6 +126,7 @@ class Decoded:
     clear_in_flight: int = 0
     wait: int | None = None
     count_texture: int = 0
+    set_compare: int = 0
     compare_mask: int = 0
     set_end: int = 0
     entry: Item | None = None
@@ -309,12 +312,14 @@ class TsqModel:
     # launch
 
     def _launch_ready(self, queue):
+        # reading: ready is a register, so it can still be high in the first reset cycle, and a word taken then is lost
         return int(self.has_config and self.enable and len(queue) <= 1)
 
     def _free_slots(self):
         return [number for number in range(self.slots) if not self.slots_state[number].resident]
 
     def _launch(self, lane_user):
+        # reading: a queued quad launches without CTRL.enable or the configuration, which only gate the readies
         if lane_user is not None:
             return None
         free = self._free_slots()
@@ -411,7 +416,7 @@ class TsqModel:
                 state.wait = decoded.wait
             if decoded.clear_in_flight:
                 state.in_flight = 0
-            if decoded.compare_mask:
+            if decoded.set_compare:
                 state.compare_pending = 1
                 state.compare_mask = decoded.compare_mask
             if decoded.set_end:
@@ -626,6 +631,7 @@ class TsqModel:
             if opcode == isa.TEX and mask:
                 decoded.count_texture = 1
             if opcode == isa.CMP and mask:
+                decoded.set_compare = 1
                 decoded.compare_mask = mask
 
     def _decode_bubble(self, item, decoded):
@@ -635,6 +641,7 @@ class TsqModel:
         decoded.clear_in_flight = 1
 
         if item.kind == "if":
+            # reading: an IF level is written with a zero count
             decoded.context_write = (home + depth + 1, level_word(LEVEL_IF, 0, 0))
             decoded.lane_write = (home + depth + 1, list(item.data["lanes"]), [0xFFFF] * 4)
         elif item.kind in ("else", "endif"):
@@ -647,8 +654,10 @@ class TsqModel:
                 values.append(active << 15)
             decoded.lane_write = (home, values, [0x8000] * 4)
         elif item.kind == "loop":
+            # a count of 0 is stored as it is and leaves at the first ENDLOOP, as 1 does
             decoded.context_write = (home + depth + 1, level_word(LEVEL_LOOP, item.data["start"], item.data["count"]))
         elif item.kind == "endloop":
+            # reading: the level kind is not checked, so an IF level (count 0) is popped
             level = known(item.context, f"context level {depth} of slot {slot}")
             start = level & 0x3FF
             count = (level >> 10) & 0xFF
@@ -854,6 +863,7 @@ class TsqModel:
 
         # store access and configuration transfer
         if next_phase is not None and next_phase["kind"] == "store":
+            # reading: a core reset seen at the edge that sees the acknowledge still ends with ERROR
             if core_reset_seen:
                 if self.request and self.request_kind == "store":
                     self.request = 0
@@ -872,6 +882,7 @@ class TsqModel:
                 self.request = 0
         elif not self.request and not core_reset_seen and not known(ack_seen, "synchronized acknowledge"):
             if self.config_pending:
+                # a register written at this edge is sent again, since its write sets the pending flag
                 self.held = {
                     "kind": "config",
                     "enable": self.ctrl_enable,
@@ -893,10 +904,12 @@ class TsqModel:
                 self.request = 1
                 self.request_kind = "store"
                 next_phase = dict(next_phase, raised=True)
+        # reading: every edge that sees the core in reset arms the resend
         if config_written or core_reset_seen:
             self.config_pending = 1
 
         # status snapshot from the core
+        # reading: the snapshot waits while the core is seen in reset, as other requests do
         status_request_seen = self.status_request_sync[1]
         if not self.status_ack:
             if not core_reset_seen and known(status_request_seen, "synchronized status request"):
@@ -958,6 +971,7 @@ class TsqModel:
         elif address == BOUND:
             self.bound_register = value & 0xFF
         elif address == ERROR:
+            # reading: the tag is kept until the next first error replaces it
             self.error_register &= ~value & 3
         return address in CONFIG_REGISTERS
 
@@ -971,6 +985,7 @@ class TsqModel:
         if address == BOUND:
             return self.bound_register
         if address == STATUS:
+            # reading: the register keeps its last snapshot and only the read shows the reset
             if known(core_reset_seen, "synchronized core reset"):
                 return STATUS_CORE_IN_RESET
             return self.status_resident | self.status_idle << 8

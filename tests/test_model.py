@@ -421,6 +421,11 @@ def test_stray_texture_and_compare_in_one_cycle_keep_the_texture_tag():
     bench.core(1, cmp_valid=1, cmp_slot=12)
     bench.core(40)
     assert bench.ahb(0x2014)["rdata"] == 12 << 8 | 2
+    bench.ahb(0x2014, 1, 3)
+    bench.core(1, cmp_valid=1, cmp_slot=13)
+    bench.core(1, tex_valid=1, tex_slot=14)
+    bench.core(40)
+    assert bench.ahb(0x2014)["rdata"] == 13 << 8 | 3
 
 
 def test_error_write_and_new_error_at_one_edge():
@@ -941,3 +946,69 @@ def test_fabric_reset_during_configuration_transfer_never_replays():
     sent = [details for cycle, details in bench.events("config")[configs:]]
     assert sent[-1]["bound"] == 0 and sent[-1]["enable"] == 0
     assert all(details["bound"] in (0, 4) for details in sent)
+
+
+def test_free_waits_for_compare_pending():
+    program = [isa.cmp(pdst=1), isa.alu(), isa.end()]
+    bench = ready_bench(program=program)
+    launch(bench)
+    run_until_event(bench, "pick", slot=63)
+    bench.core(10)
+    # END cannot issue while a compare is pending, so its bit is planted
+    state = bench.model.slot_state(63)
+    state.end_pending = 1
+    bench.core(5)
+    assert state.resident == 1
+    sampled = bench.cycle
+    bench.core(1, cmp_valid=1, cmp_slot=63, cmp_pred=1, cmp_result=1)
+    bench.core(4)
+    assert bench.cycles("compare_write", slot=63) == [sampled + 2]
+    assert bench.cycles("free", slot=63) == [sampled + 3]
+
+
+def test_errors_at_the_snapshot_edge_go_into_the_next_snapshot():
+    bench = ready_bench(program=LONG_NOPS)
+    model = bench.model
+    bench.core(1, tex_valid=1, tex_slot=21)
+    # hold the status handshake so that the next snapshot loads at the edge of the stray return
+    model.status_request = 0
+    model.status_ack_sync = [0, 0]
+    model.error_bits = 2
+    model.error_tag = 30
+    model.core_edge({})
+    assert model.status_request == 1
+    assert (model.snapshot["errors"], model.snapshot["tag"]) == (2, 30)
+    assert (model.error_bits, model.error_tag) == (1, 21)
+
+
+def test_oldest_ready_slot_wins():
+    bench = ready_bench(program=[isa.alu()] * 200)
+    for _ in range(8):
+        bench.core(1, frag_valid=1, frag_data=records())
+    bench.core(40)
+    picks = [details["slot"] for cycle, details in bench.events("pick")]
+    # five older slots issuing every five cycles keep the younger ones waiting
+    assert picks[:12] == [63, 62, 61, 60, 59] * 2 + [63, 62]
+    assert set(picks) == {63, 62, 61, 60, 59}
+
+
+def test_status_read_shows_the_data_phase_value():
+    bench = ready_bench(program=LONG_NOPS)
+    model = bench.model
+    model.core_reset_sync = [1, 0]
+    model.fab_edge({"ahb_hsel": 1, "ahb_htrans": 2, "ahb_haddr": 0x2010})
+    assert model.outputs()["ahb_hrdata"] == 1 << 9
+
+
+def test_status_snapshot_waits_while_the_core_is_seen_in_reset():
+    bench = ready_bench(program=LONG_NOPS)
+    model = bench.model
+    model.snapshot = {"resident": 5, "idle": 0, "errors": 1, "tag": 2}
+    model.status_request_sync = [1, 1]
+    model.status_ack = 0
+    model.core_reset_sync = [1, 1]
+    model.fab_edge({})
+    assert model.status_ack == 0 and model.status_resident == 0 and model.error_register == 0
+    model.core_reset_sync = [0, 0]
+    model.fab_edge({})
+    assert model.status_ack == 1 and model.status_resident == 5 and model.error_register == 1
