@@ -839,6 +839,8 @@ class TsqModel:
         self.core_reset_sync = [core_reset, self.core_reset_sync[0]]
 
     def _fabric_cycle(self, inputs):
+        if inputs["ahb_hready"] and not self.hreadyout:
+            raise ModelError("ahb_hready is high while the slave holds ahb_hreadyout low")
         ack_seen = self.ack_sync[1]
         core_reset_seen = known(self.core_reset_sync[1], "synchronized core reset")
         self.fabric_reset_flag = 0
@@ -927,8 +929,6 @@ class TsqModel:
         # address phase
         read_address = None
         if inputs["ahb_hsel"] and inputs["ahb_hready"] and inputs["ahb_htrans"] & 2:
-            if next_phase is not None and next_phase["kind"] in ("store", "error"):
-                raise ModelError("address phase taken while the slave holds ahb_hreadyout low")
             address = inputs["ahb_haddr"] & 0x3FFF
             write = inputs["ahb_hwrite"]
             if inputs["ahb_hsize"] != 2 or address & 3 or address >= REGISTER_LIMIT:

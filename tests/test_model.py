@@ -160,7 +160,7 @@ def ready_bench(program=(), vertex_program=(), bound=0, slots=64):
     return bench
 
 
-def launch(bench, queue="frag", word=None, extra=0):
+def launch(bench, queue="frag", word=None):
     word = records() if word is None else word
     inputs = {f"{queue}_valid": 1, f"{queue}_data": word}
     assert bench.model.outputs()[f"{queue}_ready"] == 1
@@ -1012,3 +1012,13 @@ def test_status_snapshot_waits_while_the_core_is_seen_in_reset():
     model.core_reset_sync = [0, 0]
     model.fab_edge({})
     assert model.status_ack == 1 and model.status_resident == 5 and model.error_register == 1
+
+
+def test_address_phase_during_wait_state_is_a_bus_error():
+    bench = Bench()
+    bench.reset()
+    model = bench.model
+    model.fab_edge({"ahb_hsel": 1, "ahb_htrans": 2, "ahb_haddr": 0x2001})
+    assert model.outputs()["ahb_hreadyout"] == 0
+    with pytest.raises(ModelError):
+        model.fab_edge({"ahb_hsel": 1, "ahb_htrans": 2, "ahb_haddr": 0x2000, "ahb_hready": 1})
