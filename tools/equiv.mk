@@ -15,7 +15,7 @@ equiv:
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) --top tsq --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) -G SLOTS=$(SLOTS) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text); text = re.sub(r"\n\s*output \[8:0\] scan_out;", "", text); text = re.sub(r",\s*scan_out\s*\)", ")", text); text = re.sub(r"\bscan_out\s*,", "", text); open(sys.argv[2], "w").write(text)' \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); text = re.sub(r"\boutput (\[8:0\] )?scan_out;", r"wire \1scan_out;", text, count=1); text = re.sub(r"\n\s*scan_out,|,\s*scan_out(?=\s*\);)", "", text, count=1); open(sys.argv[2], "w").write(text)' \
 		$(NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \

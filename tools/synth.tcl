@@ -11,7 +11,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # banned cells
