@@ -846,6 +846,7 @@ class TsqModel:
         self.fabric_reset_flag = 0
         hrdata = 0
         config_written = False
+        configuration = (self.ctrl_enable, self.vtx_base, self.frag_base, self.bound_register)
 
         # data phase of the previous transfer
         phase = self.phase
@@ -884,13 +885,13 @@ class TsqModel:
                 self.request = 0
         elif not self.request and not core_reset_seen and not known(ack_seen, "synchronized acknowledge"):
             if self.config_pending:
-                # a register written at this edge is sent again, since its write sets the pending flag
+                # values before this edge; a register written at this edge is sent again
                 self.held = {
                     "kind": "config",
-                    "enable": self.ctrl_enable,
-                    "vertex_base": self.vtx_base,
-                    "fragment_base": self.frag_base,
-                    "bound": self.bound_register,
+                    "enable": configuration[0],
+                    "vertex_base": configuration[1],
+                    "fragment_base": configuration[2],
+                    "bound": configuration[3],
                 }
                 self.request = 1
                 self.request_kind = "config"
@@ -971,8 +972,9 @@ class TsqModel:
         elif address == BOUND:
             self.bound_register = value & 0xFF
         elif address == ERROR:
-            # reading: the tag is kept until the next first error replaces it
             self.error_register &= ~value & 3
+            if not self.error_register:
+                self.error_register_tag = 0
         return address in CONFIG_REGISTERS
 
     def _register_read(self, address, core_reset_seen):

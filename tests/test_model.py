@@ -416,8 +416,8 @@ def test_stray_texture_and_compare_in_one_cycle_keep_the_texture_tag():
     bench.ahb(0x2014, 1, 1)
     assert bench.ahb(0x2014)["rdata"] == 7 << 8 | 2
     bench.ahb(0x2014, 1, 2)
-    # the tag stays until a new first error replaces it
-    assert bench.ahb(0x2014)["rdata"] == 7 << 8
+    # the tag reads zero once both bits are clear
+    assert bench.ahb(0x2014)["rdata"] == 0
     bench.core(1, cmp_valid=1, cmp_slot=12)
     bench.core(40)
     assert bench.ahb(0x2014)["rdata"] == 12 << 8 | 2
