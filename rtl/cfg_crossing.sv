@@ -77,7 +77,8 @@ module cfg_crossing (
   logic        held_clk;
 
   assign crossing_free = !req && !ack_seen && !core_in_reset;
-  assign raise = crossing_free && (config_dirty || store_pending);
+  // no request, and so no load of the held data, while the fabric is in reset
+  assign raise = fab_rst_n && crossing_free && (config_dirty || store_pending);
   assign store_ack = req && held_store && ack_seen && !core_in_reset;
 
   // a register write at the sending edge keeps the configuration dirty, so it is sent again
