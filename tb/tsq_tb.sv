@@ -625,10 +625,15 @@ module tsq_tb;
   end
 
   // resets change at their own times, between edges
+  // the elapsed time is counted here, since $realtime may be rounded to the time unit
   initial begin
+    longint elapsed_ps;
+    elapsed_ps = 0;
     wait (loaded);
+    elapsed_ps = longint'($realtime * 1000.0);
     foreach (reset_events[i]) begin
-      wait_ps(reset_events[i].time_ps - longint'($realtime * 1000.0));
+      wait_ps(reset_events[i].time_ps - elapsed_ps);
+      elapsed_ps = reset_events[i].time_ps;
       if (reset_events[i].fabric) begin
         fab_rst_n = reset_events[i].level;
       end else begin
