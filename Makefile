@@ -1,0 +1,119 @@
+FLOW_DIR := build/flow
+REPORTS := $(FLOW_DIR)/reports
+HASHES := $(FLOW_DIR)/hashes
+export FLOW_DIR
+
+include tools/tools.mk
+
+include flow/config.mk
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
+LAYOUT_SETUP := flow/setup.tcl $(SDC)
+
+SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
+GLOBAL_PLACE := $(FLOW_DIR)/3_1_global_place.odb
+SCAN := $(FLOW_DIR)/3_2_scan.odb
+PLACED := $(FLOW_DIR)/3_3_placed.odb
+
+.PHONY: all synth floorplan global-place scan place ci ci-flow flow-checks equiv early check-floorplan \
+	check-floorplan-fails test signoff-quick clean-flow FORCE
+
+all: place
+
+# content stamps
+# A stage is redone when the content of an input changes: each input has a hash file whose date
+# moves only when the hash does, and the stages depend on those files instead of the inputs.
+hashed = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
+
+$(HASHES)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SLOTS $(SLOTS) THREADS $(THREADS) RTL $(RTL_FILES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(call hashed,$(RTL_FILES) $(SDC) tools/synth.tcl $(FLOW_DIR)/settings.txt)
+	@mkdir -p $(FLOW_DIR)/synth $(REPORTS)
+	$(SYNTH) $(FLOW_DIR)/synth constraints/tsq_func.sdc $(SLOTS) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1
+	mv $(FLOW_DIR)/synth/tsq.v $@
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $@ > $(REPORTS)/1_synth.cells
+
+# floorplan, scan swap and grid
+floorplan: $(FLOORPLAN)
+$(FLOORPLAN): $(call hashed,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_SETUP))
+	@mkdir -p $(REPORTS)
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+		--tcl $(FLOW_DIR)/floorplan_plan.tcl --report $(REPORTS)/2_outline.txt
+	NETLIST=$(SYNTH_NETLIST) $(PNR) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/2_floorplan.v > $(REPORTS)/2_floorplan.cells
+
+# timing-driven global placement
+global-place: $(GLOBAL_PLACE)
+$(GLOBAL_PLACE): $(call hashed,$(FLOORPLAN) flow/global_place.tcl $(LAYOUT_SETUP))
+	$(PNR) -log $(FLOW_DIR)/3_1_global_place.log flow/global_place.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_1_global_place.v > $(REPORTS)/3_1_global_place.cells
+
+# scan chains by location
+scan: $(SCAN)
+$(SCAN): $(call hashed,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(LAYOUT_SETUP))
+	$(PNR) -log $(FLOW_DIR)/3_2_scan.log flow/scan_stitch.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_2_scan.v > $(REPORTS)/3_2_scan.cells
+
+# detailed placement and placed timing
+place: $(PLACED)
+$(PLACED): $(call hashed,$(SCAN) flow/detail_place.tcl $(LAYOUT_SETUP))
+	$(PNR) -log $(FLOW_DIR)/3_3_placed.log flow/detail_place.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_3_placed.v > $(REPORTS)/3_3_placed.cells
+
+# checks on the flow through global placement
+# A constraint that matches nothing only warns while the constraints are read, so those warnings fail here.
+flow-checks: $(SCAN)
+	@for mode in func shift; do \
+		MODE=$$mode $(PNR) -log $(FLOW_DIR)/flow_checks_$$mode.log flow/check_stage.tcl > /dev/null 2>&1; status=$$?; \
+		grep -E '^(FAIL|flow checks)' $(FLOW_DIR)/flow_checks_$$mode.log; \
+		if grep -E 'WARNING STA-' $(FLOW_DIR)/flow_checks_$$mode.log; then echo "constraints in $$mode mode name objects that do not exist"; exit 1; fi; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+ci-flow: flow-checks equiv
+
+# equivalence of the stitched netlist with the RTL, in functional mode
+equiv: $(SCAN)
+	$(MAKE) -f tools/equiv.mk FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/3_2_scan.v RTL_FILES="$(RTL_FILES)" SLOTS=$(SLOTS)
+
+# sign-off's early checks on the placed design
+early: $(PLACED)
+	signoff run signoff/tsq.toml --early $(FLOW_DIR)/3_3_placed.def --out $(FLOW_DIR)/early -j $(THREADS)
+
+# floorplan and scan targets
+check-floorplan: $(PLACED)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_3_placed.def --floorplan $(FLOW_DIR)/2_floorplan.def \
+		$(addprefix --lef ,$(CELL_LEFS)) --settings flow/floorplan.tcl
+
+# the same check on a small design that breaks each rule must fail with its findings, not crash
+check-floorplan-fails:
+	@mkdir -p $(FLOW_DIR)
+	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+		--floorplan tests/cases/floorplan_bad/placed.def $(addprefix --lef ,$(CELL_LEFS)) \
+		--settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
+	if [ $$status -eq 1 ]; then echo "bad floorplan refused"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
+
+# model tests and sign-off's quick groups
+test:
+	python3 -m pytest -q tests
+
+signoff-quick:
+	signoff run signoff/tsq.toml --only lock,design,bench
+
+ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

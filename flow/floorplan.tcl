@@ -1,0 +1,88 @@
+source flow/setup.tcl
+source $flow_dir/floorplan_plan.tcl
+
+read_verilog $::env(NETLIST)
+link_design tsq
+
+# outline
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+
+# tracks on the cells' own grid of 0.48 um sites and 0.42 um pin rows, not on the LEF pitches
+make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc to_dbu {values} { lmap value $values { expr {round($value * $::dbu)} } }
+
+# macros
+dict for {name place} $macro_places {
+    lassign $place x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# keep-out for the process monitor
+lassign [to_dbu $keepout] keep_x1 keep_y1 keep_x2 keep_y2
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y1 || [$box xMax] <= $keep_x1} continue
+    set site [$row getSite]
+    set sites [expr {($keep_x1 - [$box xMin]) / [$site getWidth]}]
+    set origin [$row getOrigin]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]
+    }
+}
+odb::dbBlockage_create $block $keep_x1 $keep_y1 $keep_x2 $keep_y2
+foreach layer {Metal1 Metal2 Metal3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $keep_x1 $keep_y1 $keep_x2 $keep_y2
+}
+
+# pins
+lassign $die_area die_x1 die_y1 die_x2 die_y2
+lassign $keepout keep_left keep_bottom
+proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
+set middle [expr {round($die_x2 / 2)}]
+set_io_pin_constraint -pin_names [port_names {vtx_* frag_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names issue_*] -region right:[expr {round($channel_middle - 250)}]-[expr {round(min($channel_middle + 250, $keep_bottom - 20))}]
+set_io_pin_constraint -pin_names [port_names {tex_* cmp_* core_clk core_rst_n}] -region bottom:*
+set_io_pin_constraint -pin_names [port_names {ahb_* fab_clk fab_rst_n}] -region top:$middle-[expr {round($keep_left - 20)}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region top:20-[expr {$middle - 20}]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# select region
+# the one-cycle wakeup-select loop runs through these units, so they are held in one compact region
+set region [odb::dbRegion_create $block select_loop]
+odb::dbBox_create $region {*}[to_dbu $select_region]
+set group [odb::dbGroup_create $region select_loop]
+set members 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach unit {u_scoreboard. u_age. u_arbiter. u_alloc. u_launch_} {
+        if {[string first $unit $name] == 0} {
+            $group addInst $inst
+            incr members
+            break
+        }
+    }
+}
+puts "select region: $members instances"
+
+# the constraints name registers, so they are read once the scan flops stand in their places
+source flow/scan_swap.tcl
+read_sdc constraints/tsq_func.sdc
+source flow/pdn.tcl
+
+save_stage 2_floorplan
