@@ -5,6 +5,7 @@ module age_matrix #(
   input  logic                        reset,
   input  logic                        scan_en,
   input  logic [SLOTS-1:0]            launch_select,
+  input  logic [SLOTS-1:0]            launch_at_or_above,
   output logic [SLOTS-1:0][SLOTS-1:0] older
 );
 
@@ -18,7 +19,7 @@ module age_matrix #(
       logic [SLOTS-1:row + 1] bits;
 
       // a launch into this slot or any higher one touches the row
-      assign row_enable = reset | (|launch_select[SLOTS-1:row]);
+      assign row_enable = reset | launch_at_or_above[row];
 
       clock_gate u_gate (
         .clk         (clk),

@@ -185,19 +185,16 @@ module scoreboard #(
         has_end <= end_pending_next;
         count <= count_next;
         has_held <= ~launch & (result_accept[slot] | (has_held & ~written));
-        if (launch) begin
-          pred <= '0;
-          result <= '0;
-          mask <= '0;
-        end else begin
-          if (result_accept[slot]) begin
-            pred <= result_pred;
-            result <= result_bits;
-          end
-          if (update_hit & update_compare) begin
-            mask <= update_compare_mask;
-          end
+
+        // the held result and compare mask are read only behind their valid bits, so a launch leaves them
+        if (result_accept[slot]) begin
+          pred <= result_pred;
+          result <= result_bits;
         end
+        if (update_hit & update_compare) begin
+          mask <= update_compare_mask;
+        end
+
         is_ready_fragment <= ready_kept & queue_next & ~pick;
         is_ready_vertex <= ready_kept & ~queue_next & ~pick;
       end

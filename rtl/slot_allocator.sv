@@ -12,27 +12,30 @@ module slot_allocator #(
   output logic             launch_valid,
   output logic             launch_queue,
   output logic [SLOTS-1:0] launch_select,
+  output logic [SLOTS-1:0] launch_at_or_above,
   output logic [5:0]       launch_slot,
   output logic             vertex_pop,
   output logic             fragment_pop
 );
 
-  // lowest and highest free slot
+  // lowest and highest free slot, and the slots at or below each of them
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] lowest;
   logic [SLOTS-1:0] highest;
+  logic [SLOTS-1:0] none_below;
+  logic [SLOTS-1:0] some_at_or_above;
 
   assign free = ~resident;
 
   always_comb begin
     logic [SLOTS-1:0] lower;
     logic [SLOTS-1:0] higher;
-    lowest = '0;
-    highest = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       lower = ((SLOTS)'(1) << slot) - (SLOTS)'(1);
       higher = ~lower & ~((SLOTS)'(1) << slot);
-      lowest[slot] = free[slot] & ~|(free & lower);
+      none_below[slot] = ~|(free & lower);
+      some_at_or_above[slot] = |(free & ~lower);
+      lowest[slot] = free[slot] & none_below[slot];
       highest[slot] = free[slot] & ~|(free & higher);
     end
   end
@@ -49,6 +52,9 @@ module slot_allocator #(
   assign launch_valid = vertex_pop | fragment_pop;
   assign launch_queue = fragment_pop;
   assign launch_select = vertex_pop ? lowest : (fragment_pop ? highest : '0);
+
+  // rows of the age matrix that the launch writes, without waiting for the one-hot select
+  assign launch_at_or_above = ({SLOTS{vertex_pop}} & none_below) | ({SLOTS{fragment_pop}} & some_at_or_above);
 
   always_comb begin
     launch_slot = '0;

@@ -169,25 +169,27 @@ module tsq #(
   logic             launch_valid;
   logic             launch_queue;
   logic [SLOTS-1:0] launch_select;
+  logic [SLOTS-1:0] launch_at_or_above;
   logic [5:0]       launch_slot;
 
   slot_allocator #(
     .SLOTS (SLOTS)
   ) u_alloc (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .scan_en       (scan_en),
-    .resident      (resident),
-    .vertex_head   (vertex_head),
-    .fragment_head (fragment_head),
-    .lanes_busy    (lane_write | held_any),
-    .bound         (cfg_bound),
-    .launch_valid  (launch_valid),
-    .launch_queue  (launch_queue),
-    .launch_select (launch_select),
-    .launch_slot   (launch_slot),
-    .vertex_pop    (vertex_pop),
-    .fragment_pop  (fragment_pop)
+    .clk                (core_clk),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .resident           (resident),
+    .vertex_head        (vertex_head),
+    .fragment_head      (fragment_head),
+    .lanes_busy         (lane_write | held_any),
+    .bound              (cfg_bound),
+    .launch_valid       (launch_valid),
+    .launch_queue       (launch_queue),
+    .launch_select      (launch_select),
+    .launch_at_or_above (launch_at_or_above),
+    .launch_slot        (launch_slot),
+    .vertex_pop         (vertex_pop),
+    .fragment_pop       (fragment_pop)
   );
 
   // age matrix
@@ -196,11 +198,12 @@ module tsq #(
   age_matrix #(
     .SLOTS (SLOTS)
   ) u_age (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .scan_en       (scan_en),
-    .launch_select (launch_select),
-    .older         (older)
+    .clk                (core_clk),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .launch_select      (launch_select),
+    .launch_at_or_above (launch_at_or_above),
+    .older              (older)
   );
 
   // scoreboard
