@@ -200,7 +200,7 @@ module context_unit
     end
   end
 
-  // port checks
+  // port checks, off while the reset is high or still unknown
   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({lane_write, compare_write, launch_valid}));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_enable && context_write && read_address == context_address));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_enable && lane_write_enable && read_address == lane_write_address));

@@ -18,7 +18,7 @@ module slot_allocator #(
   output logic             fragment_pop
 );
 
-  // lowest and highest free slot, and the slots at or below each of them
+  // lowest and highest free slot
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] lowest;
   logic [SLOTS-1:0] highest;

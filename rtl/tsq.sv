@@ -427,7 +427,7 @@ module tsq #(
                      & ~p4_valid
                      & ~access_valid;
 
-  // five-cycle select-to-issue latency
+  // five-cycle select-to-issue latency, off while the reset is high or still unknown
   property pick_to_issue;
     @(posedge core_clk) disable iff (core_reset !== 1'b0)
       ($past(pick_valid, 5) && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) && !$past(core_reset, 4) && !$past(core_reset, 5))
