@@ -172,6 +172,13 @@ error. Compare pending clears only at the edge at which the held result is
 written to the lane SRAMs. Results never wait at the port, so the compare
 interface has no ready.
 
+A compare result that acts in the decode cycle of its own ``CMP`` finds no
+compare pending and is stray, like a texture return in the same case. A
+duplicate texture return to a slot that still has loads outstanding cannot be
+told from a real one: it is accepted and releases the wait early. The SIMD and
+the texture path must send exactly one response for each operation that is
+owed one (see the interface document, Responses from the SIMD).
+
 **End and free.** ``END`` sets end pending at its P4. At each edge n, every
 slot that has end pending, a zero texture counter and no compare pending in
 cycle n stops being resident. It can be given to a launch from cycle n+1. No
@@ -336,6 +343,15 @@ entry, so the bubble's P1 has port A free and its P4 has port B free. A bubble
 that needs a further access puts the next entry in at its own P4. The slot is
 ready again after its last access.
 
+A slot has at most one entry in the queue, and no slot is picked while the
+queue holds an entry, so at most five slots are in flight and the queue never
+holds more than five entries.
+
+Programs must nest their levels properly: ``ELSE`` and ``ENDIF`` close an
+``IF`` level and ``ENDLOOP`` a ``LOOP`` level. A ``LOOP`` level has no saved
+lane words, so an ``ELSE`` or ``ENDIF`` over it would restore stale ones; the
+result of such a program is undefined.
+
 Each skipped pick costs one issue cycle, which no slot count recovers:
 
 .. list-table::
@@ -480,3 +496,32 @@ configuration and status registers) is clocked through a clock gate,
 synthesis and stitched by location after the first global placement: eight
 ``core_clk`` chains and one ``fab_clk`` chain. No chain mixes clocks or ends on
 a synchronizer's first stage.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the rules above at
+two slots. The accounting model covers texture loads and compares with zero
+and nonzero masks, responses in flight in any order, stray responses, the
+collision of a stray return with a decode, the held compare register, ``END``
+and the free rule, a launch into a freed slot, and a core reset that also
+clears the SIMD side. It checks that no response is owed to a free slot, that
+the counter equals the loads outstanding, that compare pending equals a
+compare outstanding or held, and that every ended quad is freed. The pipeline
+model steps P0 to P4 cycle by cycle with the extra-access queue, store
+bubbles, and the lane write port's priority. It checks that no word is read
+and written in one cycle, that every owed write lands once and in order, the
+five-cycle latency, that no slot is picked while in flight, and that the queue
+drains.
+
+The models leave out what made them too large: the accounting model has a
+counter limit of 2, masks only zero or nonzero, no age order or launch bound,
+and a pipeline reduced to an in-flight bit and a P4 register. The pipeline
+model has one stack level (two levels did not finish in five minutes), no PCs,
+lane bits, texture counter or reset, and does not check the queue's bound.
+Each model has a fault switch, and ``make model-fault`` shows that the
+checker finds each planted fault: a stray return that cancels the increment, a
+response that outlives a core reset, a zero-mask load that sets the counter, a
+loop back-edge with one bubble, and a pick while a compare is pending. Each of
+these has a testbench case in the ``errors``, ``resets``, ``control`` and
+``random`` runs.
