@@ -162,6 +162,20 @@ def main():
             if not (apart_x or apart_y):
                 sys.exit(f"floorplan: {first[0]} and {second[0]} are closer than the halo")
 
+    # pin edges: launch west, issue east below the keep-out near the fetch channel, texture,
+    # compare and the core clock south, AHB north, and test north but west of AHB
+    channel = middle + MARGIN_Y
+    issue_low = max(MARGIN_Y, channel - 250.0)
+    issue_high = min(channel + 250.0, keepout[1] - HALO)
+    half = round(die_width / 2)
+    pin_sides = [
+        ("vtx_* frag_*", "left:*"),
+        ("issue_*", f"right:{issue_low:.0f}-{issue_high:.0f}"),
+        ("tex_* cmp_* core_clk core_rst_n", "bottom:*"),
+        ("ahb_* fab_clk fab_rst_n", f"top:{half}-{keepout[0] - HALO:.0f}"),
+        ("scan_* test_mode", f"top:{HALO:.0f}-{half - HALO:.0f}"),
+    ]
+
     region = (MARGIN_X, MARGIN_Y,
               MARGIN_X + snap_down(PLAN_REGION[0] * scale_x, SITE_WIDTH),
               MARGIN_Y + snap_down(PLAN_REGION[1] * scale_y, ROW_HEIGHT))
@@ -173,7 +187,10 @@ def main():
         tcl.write("set keepout {%.2f %.2f %.2f %.2f}\n" % keepout)
         tcl.write(f"set halo {HALO}\n")
         tcl.write("set select_region {%.2f %.2f %.2f %.2f}\n" % region)
-        tcl.write(f"set channel_middle {middle + MARGIN_Y:.2f}\n")
+        tcl.write("set pin_sides {\n")
+        for patterns, side in pin_sides:
+            tcl.write(f"    {{{patterns}}} {side}\n")
+        tcl.write("}\n")
         tcl.write("set macro_places {\n")
         for name, master, x1, y1, x2, y2, orientation in boxes:
             tcl.write(f"    {{{name}}} {{{x1:.2f} {y1:.2f} {orientation}}}\n")
@@ -193,6 +210,8 @@ def main():
         for name, master, x1, y1, x2, y2, orientation in boxes:
             report.write(f"macro {name} {master} {orientation} ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f})\n")
         report.write("select region (%.2f, %.2f) to (%.2f, %.2f)\n" % region)
+        for patterns, side in pin_sides:
+            report.write(f"pins {patterns}: {side}\n")
 
 
 if __name__ == "__main__":

@@ -51,15 +51,10 @@ foreach layer {Metal1 Metal2 Metal3} {
 }
 
 # pins
-lassign $die_area die_x1 die_y1 die_x2 die_y2
-lassign $keepout keep_left keep_bottom
 proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set middle [expr {round($die_x2 / 2)}]
-set_io_pin_constraint -pin_names [port_names {vtx_* frag_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names issue_*] -region right:[expr {round($channel_middle - 250)}]-[expr {round(min($channel_middle + 250, $keep_bottom - 20))}]
-set_io_pin_constraint -pin_names [port_names {tex_* cmp_* core_clk core_rst_n}] -region bottom:*
-set_io_pin_constraint -pin_names [port_names {ahb_* fab_clk fab_rst_n}] -region top:$middle-[expr {round($keep_left - 20)}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region top:20-[expr {$middle - 20}]
+foreach {patterns region} $pin_sides {
+    set_io_pin_constraint -pin_names [port_names $patterns] -region $region
+}
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # select region
