@@ -23,6 +23,7 @@ module cfg_crossing (
   // core side
   output logic        cfg_valid,
   output logic        cfg_enable,
+  output logic        cfg_open_next,
   output logic [9:0]  cfg_vtx_base,
   output logic [9:0]  cfg_frag_base,
   output logic [7:0]  cfg_bound,
@@ -181,6 +182,9 @@ module cfg_crossing (
       cfg_bound <= held_data[7:0];
     end
   end
+
+  // launch links open after this edge, so that the readies can be registers
+  assign cfg_open_next = !core_reset && (accept_config ? held_data[28] : (cfg_valid && cfg_enable));
 
   // store access copy
   logic store_clk;

@@ -18,8 +18,7 @@ module fabric (
   output logic        ahb_hresp,
 
   // configuration
-  output logic        cfg_valid,
-  output logic        cfg_enable,
+  output logic        cfg_open_next,
   output logic [9:0]  cfg_vtx_base,
   output logic [9:0]  cfg_frag_base,
   output logic [7:0]  cfg_bound,
@@ -129,8 +128,9 @@ module fabric (
     .store_ack       (store_ack),
     .ack_data        (ack_data),
     .core_in_reset   (core_in_reset),
-    .cfg_valid       (cfg_valid),
-    .cfg_enable      (cfg_enable),
+    .cfg_valid       (),
+    .cfg_enable      (),
+    .cfg_open_next   (cfg_open_next),
     .cfg_vtx_base    (cfg_vtx_base),
     .cfg_frag_base   (cfg_frag_base),
     .cfg_bound       (cfg_bound),

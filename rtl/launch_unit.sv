@@ -2,7 +2,7 @@ module launch_unit (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        open_link,
+  input  logic        open_next,
   input  logic        link_valid,
   input  logic [63:0] link_data,
   output logic        link_ready,
@@ -18,8 +18,6 @@ module launch_unit (
   logic [1:0] count;
   logic [1:0] count_next;
 
-  // the readies come from the full flag and the configuration registers, so that a configuration acts in the cycle it arrives
-  assign link_ready = ~full & open_link;
   assign take = link_valid & link_ready;
 
   // two-entry queue
@@ -73,6 +71,15 @@ module launch_unit (
       full <= count_next == 2'd2;
       read_pointer <= read_pointer ^ pop;
       write_pointer <= write_pointer ^ take;
+    end
+  end
+
+  // ready register, loaded with the state after each edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_ready <= 1'b0;
+    end else begin
+      link_ready <= (count_next != 2'd2) & open_next;
     end
   end
 

@@ -68,8 +68,7 @@ module tsq #(
   );
 
   // fabric side
-  logic        cfg_valid;
-  logic        cfg_enable;
+  logic        cfg_open_next;
   logic [9:0]  cfg_vtx_base;
   logic [9:0]  cfg_frag_base;
   logic [7:0]  cfg_bound;
@@ -104,8 +103,7 @@ module tsq #(
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
-    .cfg_valid     (cfg_valid),
-    .cfg_enable    (cfg_enable),
+    .cfg_open_next (cfg_open_next),
     .cfg_vtx_base  (cfg_vtx_base),
     .cfg_frag_base (cfg_frag_base),
     .cfg_bound     (cfg_bound),
@@ -126,7 +124,6 @@ module tsq #(
   );
 
   // launch queues
-  logic        open_links;
   logic        vertex_head;
   logic [63:0] vertex_data;
   logic        vertex_pop;
@@ -134,13 +131,11 @@ module tsq #(
   logic [63:0] fragment_data;
   logic        fragment_pop;
 
-  assign open_links = cfg_valid & cfg_enable;
-
   launch_unit u_launch_vtx (
     .clk        (core_clk),
     .reset      (core_reset),
     .scan_en    (scan_en),
-    .open_link  (open_links),
+    .open_next  (cfg_open_next),
     .link_valid (vtx_valid),
     .link_data  (vtx_data),
     .link_ready (vtx_ready),
@@ -153,7 +148,7 @@ module tsq #(
     .clk        (core_clk),
     .reset      (core_reset),
     .scan_en    (scan_en),
-    .open_link  (open_links),
+    .open_next  (cfg_open_next),
     .link_valid (frag_valid),
     .link_data  (frag_data),
     .link_ready (frag_ready),
