@@ -3,7 +3,11 @@ REPORTS := $(FLOW_DIR)/reports
 HASHES := $(FLOW_DIR)/hashes
 export FLOW_DIR
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+include tb/bench.mk
+include model/murphi/model.mk
 
 include flow/config.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -111,7 +115,7 @@ test:
 	python3 -m pytest -q tests
 
 signoff-quick:
-	signoff run signoff/tsq.toml --only lock,design,bench
+	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails
 

@@ -30,5 +30,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, so the RTL ties scan_out low"
 
+# budgets that the locked limits leave to the implementation
+[[timing.port]]
+name = "fab_rst_n"
+input_ns = [0.0, 9.0]            # the AHB reset is released with fab_clk, as the bus's other inputs
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]            # held low in functional mode; a budget keeps the ports timed
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "vtx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "frag_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "issue_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "tex_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
 [power]
 workload = "test=workload"

@@ -1,3 +1,5 @@
+include tools/bench.mk
+
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 8.474
@@ -41,8 +43,7 @@ bench-fourstate: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/fourstate
 	@status=0; for run in $(BENCH_RUNS); do \
 		case $$run in *_seed*) args="+test=$${run%_seed*} +seed=$${run##*_seed}";; *) args="+test=$$run";; esac; \
-		poppy sim --timescale 1ns/1ps -DFUNCTIONAL --top tsq_tb --threads 1 --seed 1 \
-			$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD_NS) \
+		$(BENCH_FOURSTATE) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD_NS) \
 			> $(BENCH_DIR)/fourstate/$$run.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/fourstate/$$run.log | tail -1); \
 		echo "four-state $$run: $${result:-no verdict}"; \
