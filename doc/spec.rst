@@ -497,6 +497,143 @@ synthesis and stitched by location after the first global placement: eight
 ``core_clk`` chains and one ``fab_clk`` chain. No chain mixes clocks or ends on
 a synchronizer's first stage.
 
+Floorplan
+---------
+
+The outline is fixed by a starting utilization of 52% at RTL freeze. The
+core area is the standard-cell area after scan plus the SRAM area, over 0.52,
+plus the keep-out, in a 3:2 rectangle. The first synthesis at 64 slots gives
+the figures below (flow run of the placed design, ``build/flow/reports``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 30,727 (5,403 registers), 505,124 um2
+   * - Growth of the scan swap
+     - 5,403 x (16.80 - 12.96) um x 3.78 um = 78,426 um2
+   * - Standard-cell area after scan
+     - 583,549 um2
+   * - SRAM area (two 512x64, one 256x32, four 256x16)
+     - 626,554 um2
+   * - Core area
+     - (583,549 + 626,554) / 0.52 + 150 x 150 = 2,349,621 um2
+   * - Core
+     - 1,877.28 x 1,251.18 um
+   * - Die
+     - 1,896.48 x 1,266.30 um
+
+The macros follow the data flow. The two program-store banks face each other
+across a 160 um fetch channel in the east half, the lower one mirrored, so bit
+i of both banks lies at the same x and the bank mux and instruction register
+sit between their pin rows. The context SRAM lies west of the lower bank, with
+its PC bits at its east end towards the bank address pins. The four lane SRAMs
+form two facing pairs in the north-west, each around its own channel of about
+60 um. No macro is turned by 90 degrees, every macro has a 20 um halo, and
+every pin row faces logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - program store, lower bank
+     - MX
+     - 1,082.40, 370.44
+   * - program store, upper bank
+     - R0
+     - 1,082.40, 721.98
+   * - context
+     - R180
+     - 339.36, 623.70
+   * - lanes 0 and 1
+     - MX, R0
+     - 115.20, 892.08 and 115.20, 1,092.42
+   * - lanes 2 and 3
+     - MX, R0
+     - 555.36, 892.08 and 555.36, 1,092.42
+
+The scoreboard, age matrix, arbiter, allocator and launch units are held in a
+placement region in the south-west, from (9.6, 7.6) to (985.0, 578.3) um,
+between the launch pins on the west edge and the texture and compare pins on
+the south edge, so that the one-cycle select loop stays compact. The
+150 x 150 um keep-out at the north-east corner has no rows, a placement
+blockage and a routing blockage on Metal1 to Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``vtx_*``, ``frag_*``
+   * - east, y 395 to 895 um, below the keep-out
+     - ``issue_*``
+   * - south
+     - ``tex_*``, ``cmp_*``, ``core_clk``, ``core_rst_n``
+   * - north, x 948 to 1,717 um
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``
+   * - north, x 20 to 928 um
+     - ``scan_*``, ``scan_en``, ``test_mode``
+
+Signals route on Metal2 to Metal5, with Metal1 inside cells. The grid uses
+Metal1 rails, horizontal Metal5 straps across each SRAM's Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, vertical TopMetal1 straps and horizontal
+TopMetal2 straps, with the block's supply pins on TopMetal2. At an estimated
+60 mW from 1.2 V, with four times the mean density in hot spots, a Metal1
+rail (0.44 um, 0.31 ohm/um) that serves a 7.56 um strip and is fed from both
+sides reaches a third of the 36 mV budget (3% of 1.2 V) at a strap pitch of
+about 610 um, and a 4 um TopMetal1 strap reaches the next third at about
+1,300 um. Both top pitches are set to 100 um, which holds the drop near 1 mV
+and feeds the SRAM straps at every crossing.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV. SRAM access
+times are those of the kit's Liberty at that corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Path
+     - Budget
+   * - select loop (P0)
+     - 8.474 - 0.25 = 8.22 ns for the ready registers, queue choice,
+       oldest-first reduction over 64 slots, grant and in-flight next state,
+       across up to 1.3 mm of wire in the select region.
+   * - program-store read (P3)
+     - An access of 6.42 to 6.73 ns plus 5% leaves 1.16 to 1.48 ns for the
+       bank mux, wire and setup; the early SRAM clock adds to this.
+   * - context to program store (P2)
+     - A 5.30 ns access plus 5% leaves 2.65 ns for the PC mux, the enable
+       setup of up to 0.45 ns and at most 600 um of wire. Both ends are SRAMs,
+       so their clock offset cancels.
+   * - issue outputs
+     - 8.474 - 3.4 - 0.25 = 4.82 ns from the clock edge to the pin, so the
+       issue register lies within 200 um of the east edge.
+   * - inputs
+     - 8.474 - 3.8 - 0.25 = 4.42 ns to the first register for the launch
+       links, 4.02 ns for texture and compare, and 20 - 9 - 0.6 = 10.4 ns
+       for AHB.
+   * - hold into the SRAMs
+     - SRAM input hold is 0.80 to 1.03 ns at slow and 0.30 to 0.41 ns at
+       fast. The SRAM clock pins are clocked ahead of their registers by at
+       least 0.67 ns at slow (about 0.32 ns at fast), which also shortens P3.
+       Hold buffers stay under 8% of the cell area.
+   * - crossings and asynchronous inputs
+     - Each is bounded by set_max_delay of 8.0 ns with -ignore_clock_latency
+       and has no hold check. The two-flop synchronizers then leave at least
+       one core cycle for the second stage to settle.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must come within 5% of the period (0.42 ns) before the floorplan
+is frozen.
+
 Protocol models
 ---------------
 
