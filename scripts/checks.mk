@@ -1,0 +1,118 @@
+CHECKS_DIR := build/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+CHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_TIMEOUT := timeout 900
+
+include tools/checks.mk
+
+# kit models, SRAMs in their functional form
+CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECK_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# inputs, which a later stage can replace on the command line
+SCAN_NETLIST ?= build/flow/3_3_placed.v
+RESET_NETLIST ?= build/flow/1_synth.v
+HOLD_DESIGN ?= build/flow/3_3_placed.def
+BANNED_DESIGNS ?= build/flow/1_synth.v build/flow/2_floorplan.v build/flow/3_1_global_place.v build/flow/3_2_scan.v \
+	build/flow/3_3_placed.v
+HOLD_BUFFER_LIMIT_PCT := 8
+
+.PHONY: checks checks-fail check-scan check-scan-fails check-reset-x check-reset-x-rtl check-reset-x-netlist \
+	check-reset-x-fails check-hold-buffers check-hold-buffers-fails check-banned-cells check-banned-cells-fails
+
+checks: check-scan check-reset-x check-hold-buffers check-banned-cells
+
+checks-fail: check-scan-fails check-reset-x-fails check-hold-buffers-fails check-banned-cells-fails
+
+# scan shift through every chain
+# The netlist is copied first, so that a flow run that rewrites it cannot change it under the check.
+$(CHECKS_DIR)/scan/chains.f: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	cp $(SCAN_NETLIST) $(CHECKS_DIR)/scan/netlist.v
+	python3 scripts/scan_chains.py --plusargs $@.new $(CHECKS_DIR)/scan/netlist.v > $(CHECKS_DIR)/scan/chains.txt; \
+		status=$$?; cat $(CHECKS_DIR)/scan/chains.txt; [ $$status -eq 0 ] || exit 1
+	mv $@.new $@
+
+check-scan: $(CHECKS_DIR)/scan/chains.f tests/scan_shift_tb.sv
+	@$(CHECK_TIMEOUT) $(SIM_NETLIST) --top scan_shift_tb $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/scan/netlist.v \
+		tests/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
+	grep -E '^(chain|SCAN)|ERROR' $(CHECKS_DIR)/scan/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log; then \
+		echo "scan shift failed or did not finish (exit $$status)"; exit 1; fi
+
+# one register of chain 3 loses its scan input in a copy, and both the trace and the shift must find it
+check-scan-fails: $(CHECKS_DIR)/scan/chains.f tests/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan_cut
+	python3 tests/cases/scan_shift/cut_chain.py --chain 3 --position 300 $(CHECKS_DIR)/scan/netlist.v \
+		$(CHECKS_DIR)/scan_cut/netlist.v
+	@python3 scripts/scan_chains.py $(CHECKS_DIR)/scan_cut/netlist.v > $(CHECKS_DIR)/scan_cut/chains.txt 2>&1; \
+	status=$$?; grep -E '^FAIL' $(CHECKS_DIR)/scan_cut/chains.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL chain 3: broken' $(CHECKS_DIR)/scan_cut/chains.txt; then \
+		echo "cut chain found by the trace"; else echo "cut chain not found by the trace (exit $$status)"; exit 1; fi
+	@$(CHECK_TIMEOUT) $(SIM_NETLIST) --top scan_shift_tb $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/scan_cut/netlist.v \
+		tests/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f > $(CHECKS_DIR)/scan_cut/shift.log 2>&1; status=$$?; \
+	grep -E '^SCAN' $(CHECKS_DIR)/scan_cut/shift.log; \
+	if [ $$status -eq 1 ] && grep -q '^SCAN MISMATCH chain 3 ' $(CHECKS_DIR)/scan_cut/shift.log && \
+		! grep -q '^SCAN MISMATCH chain [^3] ' $(CHECKS_DIR)/scan_cut/shift.log; then \
+		echo "cut chain found by the shift"; else echo "cut chain not found by the shift (exit $$status)"; exit 1; fi
+
+# no control output unknown after reset, on the RTL and the synthesized netlist
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: $(CHECK_RTL) tests/reset_x_tb.sv
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@$(CHECK_TIMEOUT) $(SIM_FOURSTATE) --top reset_x_tb $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_RTL) tests/reset_x_tb.sv \
+		> $(CHECKS_DIR)/reset_x/rtl.log 2>&1; status=$$?; \
+	grep -E 'RESET X|unknown' $(CHECKS_DIR)/reset_x/rtl.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/rtl.log; then \
+		echo "four-state reset check of the RTL failed or did not finish (exit $$status)"; exit 1; fi
+
+check-reset-x-netlist: $(RESET_NETLIST) tests/reset_x_tb.sv
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	cp $(RESET_NETLIST) $(CHECKS_DIR)/reset_x/netlist.v
+	@$(CHECK_TIMEOUT) $(SIM_NETLIST) --top reset_x_tb $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/reset_x/netlist.v \
+		tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/netlist.log 2>&1; status=$$?; \
+	grep -E 'RESET X|unknown' $(CHECKS_DIR)/reset_x/netlist.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/netlist.log; then \
+		echo "four-state reset check of $(RESET_NETLIST) failed or did not finish (exit $$status)"; exit 1; fi
+
+# a copy of the RTL whose CTRL register has lost its reset must leave the launch readies unknown
+check-reset-x-fails: $(CHECK_RTL) tests/reset_x_tb.sv tests/cases/reset_x/no_ctrl_reset.patch
+	@rm -rf $(CHECKS_DIR)/reset_x_bad
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	cp --parents $(CHECK_RTL) $(CHECKS_DIR)/reset_x_bad
+	patch -s -p1 -d $(CHECKS_DIR)/reset_x_bad < tests/cases/reset_x/no_ctrl_reset.patch
+	@$(CHECK_TIMEOUT) $(SIM_FOURSTATE) --top reset_x_tb $(CELL_MODELS) $(SRAM_MODELS) \
+		$(addprefix $(CHECKS_DIR)/reset_x_bad/,$(CHECK_RTL)) tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x_bad/rtl.log 2>&1; \
+	status=$$?; grep -E 'RESET X' $(CHECKS_DIR)/reset_x_bad/rtl.log; \
+	if [ $$status -eq 1 ] && grep -q '^RESET X vtx_ready unknown' $(CHECKS_DIR)/reset_x_bad/rtl.log; then \
+		echo "missing reset found"; else echo "missing reset not found (exit $$status)"; exit 1; fi
+
+# hold buffers against standard-cell area
+check-hold-buffers: $(HOLD_DESIGN)
+	python3 scripts/hold_buffers.py --limit-pct $(HOLD_BUFFER_LIMIT_PCT) $(addprefix --lef ,$(CHECK_LEFS)) $(HOLD_DESIGN)
+
+check-hold-buffers-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/hold_buffers.py --limit-pct $(HOLD_BUFFER_LIMIT_PCT) $(addprefix --lef ,$(CHECK_LEFS)) \
+		tests/cases/hold_buffers/placed.def > $(CHECKS_DIR)/hold_buffers_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/hold_buffers_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^hold buffers: FAIL .* is not under' $(CHECKS_DIR)/hold_buffers_bad.log; then \
+		echo "hold buffer excess refused"; \
+	else echo "hold buffer excess not refused (exit $$status)"; exit 1; fi
+
+# banned cells in every netlist of the flow
+check-banned-cells: $(BANNED_DESIGNS)
+	python3 scripts/banned_cells.py --banned-from flow/setup.tcl $(BANNED_DESIGNS)
+
+check-banned-cells-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/banned_cells.py --banned-from flow/setup.tcl tests/cases/banned_cells/netlist.v \
+		> $(CHECKS_DIR)/banned_cells_bad.log 2>&1; status=$$?; cat $(CHECKS_DIR)/banned_cells_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL .* instances of sg13g2_a22oi_1' $(CHECKS_DIR)/banned_cells_bad.log; then \
+		echo "banned cells refused"; else echo "banned cells not refused (exit $$status)"; exit 1; fi
