@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are at
+the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns uncertainty on
+``core_clk``; hold figures at the fast corner. Before the clock tree the clocks
+are ideal. Records of the runs are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 8 8 8 6 12 8 16
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells (area um2)
+     - Util.
+     - Record
+   * - placement 1, RTL before ``1c24e1d``
+     - detailed placement
+     - -2.20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,948
+     - 52.0%
+     - 2026-12-23-placement.rst
+   * - placement 2, ``1c24e1d``
+     - detailed placement
+     - +0.48
+     - 0
+     - -0.08
+     - n/a
+     - n/a
+     - 38,009 (632,611)
+     - 52.0%
+     - 2026-12-23-placement.rst
