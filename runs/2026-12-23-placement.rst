@@ -11,15 +11,12 @@ Placement 1
 -----------
 
 The first detailed placement ran only legalization after the timing-driven
-global placement. Its worst setup path at the slow corner was the
-synchronized core reset, which fans out to every core register, through a
-chain of drive-1 buffers into the arbiter's P1 register::
-
-    Startpoint: u_reset_core.u_sync.q_reg
-    Endpoint:   u_arbiter.p1[75]
-    slack (VIOLATED)  -2.20
-
-The placer's repair had left the high-fanout net on small buffers. The
+global placement. Its worst setup path at the slow corner, with a slack of
+-2.20 ns, was the synchronized core reset, which fans out to every core
+register, through a chain of weak buffers into bit 75 of the arbiter's P1
+register (``u_arbiter.p1``). The report of that run was not kept, so only its
+end points and slack are recorded here. The placer's repair had left the
+high-fanout net on small buffers. The
 detailed placement stage now runs ``repair_design`` and ``repair_timing`` on
 setup at both corners after legalization, and legalizes again.
 
