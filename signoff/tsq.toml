@@ -80,3 +80,37 @@ output_ns = [0.0, 9.0]
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings and the asynchronous reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_cfg_crossing.req", "u_fabric.u_cfg_crossing.ack", "u_fabric.u_status_crossing.sreq", "u_fabric.u_status_crossing.sack"]
+reason = "request and acknowledge toggles of the configuration, store and status handshakes, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_cfg_crossing.fab_reset_flag", "u_fabric.u_cfg_crossing.core_reset_registered"]
+reason = "each side's registered reset state, which the other side reads through a two-stage synchronizer to ignore requests while it is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_core.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.u_cfg_crossing.held_data", "u_fabric.u_cfg_crossing.held_store"]
+reason = "configuration and store words held on the fabric side while the request toggle is in flight; the core loads them only on the toggle from u_fabric.u_cfg_crossing.u_sync_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.u_cfg_crossing.ack_data"]
+to = ["u_fabric.u_ahb_slave.read_half"]
+reason = "program-store read data held on the core side until acknowledged; the slave loads it only on the toggle from u_fabric.u_cfg_crossing.u_sync_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.u_status_crossing.snapshot_count", "u_fabric.u_status_crossing.snapshot_idle", "u_fabric.u_status_crossing.snapshot_tag", "u_fabric.u_status_crossing.snapshot_error"]
+reason = "status snapshot held on the core side while its request toggle is in flight; the registers load it only on the toggle from u_fabric.u_status_crossing.u_sync_sreq"
