@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault that was shown with a
 concrete case, and the change that the plan or the specification took for it.
 Rows R14 to R16 come from a second reading of the plan, taken after the
-specification was written. The last column names the testbench run (``+test=``
+specification was written. Row R17 is a fault of the plan that the first
+global route showed. The last column names the testbench run (``+test=``
 plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
 
 .. list-table::
@@ -132,3 +133,17 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        request; the core completes a taken store access within seven core
        cycles; the fabric reset lasts at least four ``fab_clk`` cycles.
      - ``reset_cross``
+   * - R17
+     - The select region took its members by instance name. Synthesis names
+       the registers by their module but most gates not, so the region held
+       about 4,100 registers of the select loop's units while their 25,000
+       gates spread over the die. Global routing then asked for 69.5% of the
+       tracks, with 45% of the die over capacity and 9,086 nets crossing the
+       region's edge beside the context SRAM. Named by module, the region's
+       units hold most of the logic, far more than the region.
+     - moderate
+     - No placement region. Timing-driven placement keeps the loop together:
+       placed setup slack stayed at +0.45 ns, and a global route of the
+       same placement asked for 30.2% of the tracks with 0.4% of the die
+       over capacity.
+     - global route of the placed design (runs table)
