@@ -40,3 +40,23 @@ are ideal. Records of the runs are in the files named in the last column.
      - 38,009 (632,611)
      - 52.0%
      - 2026-12-23-placement.rst
+   * - global route 1, with the select region
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 300,632
+     - n/a
+     - n/a
+     - 52.0%
+     - 2026-12-23-select-region.rst
+   * - trial without the region, ``1c24e1d``
+     - global route of the placement
+     - +0.45
+     - 0
+     - n/a
+     - 1,087
+     - n/a
+     - n/a
+     - 52.0%
+     - 2026-12-23-select-region.rst
