@@ -556,11 +556,11 @@ every pin row faces logic.
      - MX, R0
      - 555.36, 892.08 and 555.36, 1,092.42
 
-The scoreboard, age matrix, arbiter, allocator and launch units are held in a
-placement region in the south-west, from (9.6, 7.6) to (985.0, 578.3) um,
-between the launch pins on the west edge and the texture and compare pins on
-the south edge, so that the one-cycle select loop stays compact. The
-150 x 150 um keep-out at the north-east corner has no rows, a placement
+The scoreboard, age matrix, arbiter, allocator and launch units hold most of
+the logic, so they are placed by timing rather than held in a region (see the
+design review, R17). They settle in the south-west, between the launch pins on
+the west edge and the texture and compare pins on the south edge, which keeps
+the one-cycle select loop compact. The 150 x 150 um keep-out at the north-east corner has no rows, a placement
 blockage and a routing blockage on Metal1 to Metal3.
 
 .. list-table::
@@ -570,7 +570,7 @@ blockage and a routing blockage on Metal1 to Metal3.
      - Pins
    * - west
      - ``vtx_*``, ``frag_*``
-   * - east, y 395 to 895 um, below the keep-out
+   * - east, within the fetch channel's span (y 562 to 722 um)
      - ``issue_*``
    * - south
      - ``tex_*``, ``cmp_*``, ``core_clk``, ``core_rst_n``
