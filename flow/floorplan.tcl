@@ -57,24 +57,6 @@ foreach {patterns region} $pin_sides {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
-# select region
-# the one-cycle wakeup-select loop runs through these units, so they are held in one compact region
-set region [odb::dbRegion_create $block select_loop]
-odb::dbBox_create $region {*}[to_dbu $select_region]
-set group [odb::dbGroup_create $region select_loop]
-set members 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach unit {u_scoreboard. u_age. u_arbiter. u_alloc. u_launch_} {
-        if {[string first $unit $name] == 0} {
-            $group addInst $inst
-            incr members
-            break
-        }
-    }
-}
-puts "select region: $members instances"
-
 # the constraints name registers, so they are read once the scan flops stand in their places
 source flow/scan_swap.tcl
 read_sdc constraints/tsq_func.sdc
