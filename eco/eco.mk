@@ -1,0 +1,69 @@
+include tools/eco.mk
+
+KIT_ECO := build/kit_eco
+ECO_DIR := build/eco
+ECO_START := build/flow/6_final.odb
+ECO_START_DEF := build/flow/6_final.def
+ECO_KIT_FILES := $(KIT_ECO)/banned_cells.tcl $(KIT_ECO)/setRC.tcl $(KIT_ECO)/IHP_rcx_patterns.rules \
+	$(KIT_ECO)/lef/sg13g2_tech.lef \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_ECO)/lib/sg13g2_stdcell_$(corner).lib)
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM_LEFS := $(foreach macro,$(MACROS),$(if $(wildcard $(ECO_PLATFORM)/lef/$(macro).lef),$(ECO_PLATFORM)/lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
+ECO_LEFS := $(KIT_ECO)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_SRAM_LEFS)
+
+.PHONY: kit-update kit-update-check kit-update-fails eco eco-report eco-report-fails eco-gds
+
+# updated kit
+kit-update: $(ECO_KIT_FILES)
+$(ECO_KIT_FILES) &: eco/kit_update.py
+	python3 eco/kit_update.py --out $(KIT_ECO) > $(KIT_ECO).log 2>&1 || { cat $(KIT_ECO).log; exit 1; }
+	@cat $(KIT_ECO)/kit_update.txt
+
+kit-update-check: $(ECO_KIT_FILES) eco/check_kit_update.py
+	python3 eco/check_kit_update.py --out $(KIT_ECO)
+
+# Each case is a copy of the updated kit with one change undone, and the check must name that change.
+KIT_BAD := $(KIT_ECO)/bad
+kit-update-fails: $(ECO_KIT_FILES) eco/check_kit_update.py
+	@for case in setRC.tcl lef/sg13g2_tech.lef lib/sg13g2_stdcell_slow_1p08V_125C.lib; do \
+		name=$$(basename $$case); rm -rf $(KIT_BAD)/$$name; mkdir -p $(KIT_BAD)/$$name; \
+		cp -r $(KIT_ECO)/lib $(KIT_ECO)/lef $(KIT_ECO)/banned_cells.tcl $(KIT_ECO)/setRC.tcl \
+			$(KIT_ECO)/IHP_rcx_patterns.rules $(KIT_BAD)/$$name/; \
+		sed -i -f tests/cases/kit_update/$$name.sed $(KIT_BAD)/$$name/$$case; \
+		python3 eco/check_kit_update.py --out $(KIT_BAD)/$$name > $(KIT_BAD)/$$name.log 2>&1; status=$$?; \
+		expected=$$(sed -n 's/^# expect: //p' tests/cases/kit_update/$$name.sed); \
+		grep -E '^FAIL' $(KIT_BAD)/$$name.log; \
+		if [ $$status -eq 1 ] && grep -q -F "$$expected" $(KIT_BAD)/$$name.log; then echo "$$name: bad copy refused"; \
+		else echo "$$name: bad copy not refused (exit $$status)"; exit 1; fi; \
+	done
+
+# ECO on the signed-off database
+eco: $(ECO_DIR)/tsq_eco.odb
+$(ECO_DIR)/tsq_eco.odb: $(ECO_START) $(ECO_KIT_FILES) eco/eco.tcl constraints/tsq_func.sdc constraints/tsq_shift.sdc
+	@mkdir -p $(ECO_DIR)
+	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(ECO_PNR) -log $(ECO_DIR)/eco.log eco/eco.tcl
+
+eco-gds: $(ECO_DIR)/tsq_eco.gds
+$(ECO_DIR)/tsq_eco.gds: $(ECO_DIR)/tsq_eco.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+		--map $(ECO_PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(ECO_DIR)/gds.log 2>&1; \
+		status=$$?; tail -1 $(ECO_DIR)/gds.log; [ $$status -eq 0 ] || exit 1
+	mv $@.new $@
+
+# instance changes, banned cells, SRAM places, pins and outline against the signed-off layout
+eco-report: $(ECO_DIR)/tsq_eco.odb $(ECO_KIT_FILES) eco/change_report.py
+	python3 eco/change_report.py --start $(ECO_START_DEF) --eco $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
+		--banned $(KIT_ECO)/banned_cells.tcl > $(ECO_DIR)/change_report.txt 2>&1; \
+		status=$$?; cat $(ECO_DIR)/change_report.txt; exit $$status
+
+# a small ECO that breaks every rule must be refused on each
+eco-report-fails: $(ECO_KIT_FILES) eco/change_report.py
+	@mkdir -p $(ECO_DIR)
+	@python3 eco/change_report.py --start tests/cases/eco_change/start.def --eco tests/cases/eco_change/eco.def \
+		$(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_ECO)/banned_cells.tcl > $(ECO_DIR)/change_report_bad.log 2>&1; \
+	status=$$?; grep -E '^FAIL' $(ECO_DIR)/change_report_bad.log; \
+	for finding in 'of standard-cell instances changed' 'instances of banned cells remain' 'macros moved' 'pins changed' 'outline changed'; do \
+		grep -q "^FAIL .*$$finding" $(ECO_DIR)/change_report_bad.log || { echo "not found: $$finding"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "bad ECO refused"; else echo "bad ECO not refused (exit $$status)"; exit 1; fi

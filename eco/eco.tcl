@@ -1,0 +1,191 @@
+set kit_eco $::env(KIT_ECO)
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+file mkdir $reports
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+
+# updated kit
+# The SRAMs come from the kit itself. The flow platform's copy of the 512x64 view gives the read
+# data's max_capacitance in farads in a file whose unit is pF, which repair would take as a limit.
+define_corners slow fast
+read_liberty -corner slow $kit_eco/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit_eco/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+    read_liberty -corner slow $sram_kit/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# signed-off database
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+source $kit_eco/banned_cells.tcl
+set_dont_use $banned_cells
+source $kit_eco/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tsq_func.sdc
+
+proc banned_instances {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::banned_cells} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc report_extracted {stage} {
+    extract_parasitics -ext_model_file $::kit_eco/IHP_rcx_patterns.rules
+    write_spef $::eco_dir/$stage.spef
+    read_spef $::eco_dir/$stage.spef
+    set out $::reports/$stage.txt
+    report_worst_slack -max -digits 3 > $out
+    report_tns -max -digits 3 >> $out
+    report_worst_slack -min -digits 3 >> $out
+    report_tns -min -digits 3 >> $out
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+    report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out
+    report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out
+    report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $::reports/${stage}_paths_slow.txt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $::reports/${stage}_hold_fast.txt
+}
+
+# signed-off layout with the new capacitance
+# Extraction uses the updated rules at nominal RC. Sign-off spreads them to its max and min RC.
+report_extracted 0_start
+
+# signed-off cells and their nets, to find what the ECO touched
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+        }
+    }
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets [$inst getOrient]]
+}
+
+# routing layers, as in the global route stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+remove_fillers
+global_route -start_incremental
+
+# banned cells
+# A banned instance is swapped to an allowed cell of the same function and pins. One with no such
+# cell stops the ECO, because replacing it by several cells is a logic change of its own.
+set banned [banned_instances]
+sta::make_equiv_cells [get_libs *]
+set out [open $reports/1_banned.txt w]
+puts $out "banned instances in the signed-off database: [llength $banned]"
+foreach inst $banned {
+    set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+    set choice ""
+    foreach other [sta::find_equiv_cells $cell] {
+        if {[get_name $other] ni $banned_cells} {
+            set choice [get_name $other]
+            break
+        }
+    }
+    if {$choice eq ""} {
+        close $out
+        error "[$inst getName] ([[$inst getMaster] getName]) has no allowed equivalent cell"
+    }
+    puts $out "[$inst getName] [[$inst getMaster] getName] -> $choice"
+    replace_cell [$inst getName] $choice
+}
+close $out
+
+# repair by sizing and buffering only
+# Pin swaps, gate clones, remapping and buffer removal are left out, so that the netlist keeps its
+# logic and every change is an added or a resized cell. Setup repair moves no cell and leaves the
+# clock tree alone.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05 -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
+    -skip_vt_swap -skip_cell_moves -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+
+# shift-mode hold
+read_sdc constraints/tsq_shift.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+report_worst_slack -min -digits 3 > $reports/2_repair_shift.txt
+read_sdc constraints/tsq_func.sdc
+
+# legalize new and resized cells only
+# Repair can shift a neighbour to make room. Such a cell goes back to its signed-off place and is
+# locked with the other unchanged cells, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setOrient [lindex [dict get $start_cells $name] 3]
+        $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of changed, moved, new and removed cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name entry} $start_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        foreach net_name [lindex $entry 2] {
+            dict set touched $net_name 1
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires"
+
+# fill and detailed route
+# Fill goes in ahead of the router, as in the flow: plain fill cells only, since the kit's decap
+# cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+global_route -end_incremental -congestion_report_file $reports/3_congestion.rpt
+detailed_route -output_drc $reports/3_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/3_antennas.txt
+
+write_db $eco_dir/tsq_eco.odb
+write_def $eco_dir/tsq_eco.def
+write_verilog $eco_dir/tsq_eco.v
+
+# timing of the ECO layout with the new capacitance
+report_extracted 4_eco
+set out [open $reports/4_banned.txt w]
+puts $out "banned instances in the ECO database: [llength [banned_instances]]"
+close $out
