@@ -1,0 +1,3 @@
+# repair on extracted wires: each round routes and extracts again and is undone if it loses
+repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -rounds $::repair_rounds \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
