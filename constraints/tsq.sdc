@@ -12,7 +12,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views leave the driver out, because the integrating level times the driver itself and a
+# view that counted it as well would read hold too optimistically.
+if {![info exists timing_view] || !$timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # test controls
