@@ -8,21 +8,30 @@ export FLOW_DIR
 include tools/tools.mk
 include tb/bench.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 include flow/config.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
+ROUTER_HOOKS := tools/tools.mk tools/extract.tcl tools/routed_repair.tcl
 
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
 GLOBAL_PLACE := $(FLOW_DIR)/3_1_global_place.odb
 SCAN := $(FLOW_DIR)/3_2_scan.odb
 PLACED := $(FLOW_DIR)/3_3_placed.odb
+CTS_TREE := $(FLOW_DIR)/4_1_cts_tree.odb
+CTS := $(FLOW_DIR)/4_2_cts.odb
+GLOBAL_ROUTE := $(FLOW_DIR)/5_1_global_route.odb
+ROUTE := $(FLOW_DIR)/5_2_route.odb
+ROUTE_ECO := $(FLOW_DIR)/5_3_route_eco.odb
+FINAL := $(FLOW_DIR)/6_final.odb
+GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan global-place scan place ci ci-flow flow-checks equiv early check-floorplan \
-	check-floorplan-fails test signoff-quick clean-flow FORCE
+.PHONY: all synth floorplan global-place scan place cts global-route route route-eco final gds pictures handoff signoff \
+	ci ci-flow flow-checks equiv early check-floorplan check-floorplan-fails test signoff-quick clean-flow FORCE
 
 all: place
 
@@ -76,6 +85,88 @@ $(PLACED): $(call hashed,$(SCAN) flow/detail_place.tcl $(LAYOUT_SETUP))
 	$(PNR) -log $(FLOW_DIR)/3_3_placed.log flow/detail_place.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_3_placed.v > $(REPORTS)/3_3_placed.cells
 
+# clock trees, with the SRAM clock pins on an early branch
+cts: $(CTS)
+$(CTS_TREE): $(call hashed,$(PLACED) flow/cts.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+	$(PNR) -log $(FLOW_DIR)/4_1_cts_tree.log flow/cts.tcl
+
+# timing repair against the built tree at both corners and in both modes
+$(CTS): $(call hashed,$(CTS_TREE) flow/cts_repair.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+	$(PNR) -log $(FLOW_DIR)/4_2_cts.log flow/cts_repair.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/4_2_cts.v > $(REPORTS)/4_2_cts.cells
+
+# global route, antenna repair and repair on the routes
+global-route: $(GLOBAL_ROUTE)
+$(GLOBAL_ROUTE): $(call hashed,$(CTS) flow/global_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+	$(PNR) -log $(FLOW_DIR)/5_1_global_route.log flow/global_route.tcl
+
+# fill and detailed route
+route: $(ROUTE)
+route-eco: $(ROUTE_ECO)
+$(ROUTE): $(call hashed,$(GLOBAL_ROUTE) flow/detail_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+	$(PNR) -log $(FLOW_DIR)/5_2_route.log flow/detail_route.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_2_route.v > $(REPORTS)/5_2_route.cells
+
+# last timing repair on the routed database, with extracted wires
+$(ROUTE_ECO): $(call hashed,$(ROUTE) flow/route_eco.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+	$(PNR) -log $(FLOW_DIR)/5_3_route_eco.log flow/route_eco.tcl
+	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_3_route_eco.v > $(REPORTS)/5_3_route_eco.cells
+
+# final database and GDS
+# The GDS takes every cell from the kit's own layouts, never from the LEF abstracts.
+final: $(FINAL)
+$(FINAL): $(call hashed,$(ROUTE_ECO) flow/final.tcl $(LAYOUT_SETUP))
+	$(PNR) -log $(FLOW_DIR)/6_final.log flow/final.tcl
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(if $(wildcard $(PLATFORM)/lef/$(macro).lef),$(PLATFORM)/lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+gds: $(GDS)
+$(GDS): $(call hashed,$(FINAL) flow/gds_merge.py)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(FLOW_DIR)/6_final_gds.log 2>&1; \
+		status=$$?; tail -1 $(FLOW_DIR)/6_final_gds.log; [ $$status -eq 0 ] || exit 1
+	mv $@.new $@
+
+# pictures of the placed and the final layout
+PICTURES := build/pictures
+pictures: $(PICTURES)/placed.png $(PICTURES)/final.png $(PICTURES)/final_small.png
+$(PICTURES)/placed.png: $(PLACED) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(FLOW_DIR)/3_3_placed.def PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/placed.log 2>&1
+	@test -s $@
+$(PICTURES)/final.png: $(FINAL) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(FLOW_DIR)/6_final.def PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/final.log 2>&1
+	@test -s $@
+
+# the README's picture, committed as doc/layout.png
+$(PICTURES)/final_small.png: $(FINAL) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(FLOW_DIR)/6_final.def PNG=$@ WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/final_small.log 2>&1
+	@test -s $@
+
+# hand-off views
+# Each Liberty view is written in a session with its own corner alone, because with several corners
+# loaded the fast view takes the slow clock-to-output.
+HANDOFF := build/handoff
+handoff: $(HANDOFF)/manifest.txt
+$(HANDOFF)/manifest.txt: $(GDS) flow/views.tcl $(SDC) constraints/tsq_view.sdc tools/extract.tcl
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+		CORNER=$$corner HANDOFF=$(HANDOFF) $(PNR) -log $(HANDOFF)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+			|| { tail -5 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(HANDOFF)/$(DESIGN).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cd $(HANDOFF) && sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+		$(DESIGN)_slow.lib $(DESIGN)_typ.lib $(DESIGN)_fast.lib > manifest.txt.new && mv manifest.txt.new manifest.txt
+
 # checks on the flow through global placement
 # A constraint that matches nothing only warns while the constraints are read, so those warnings fail here.
 flow-checks: $(SCAN)
@@ -109,6 +200,17 @@ check-floorplan-fails:
 		--settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan refused"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
+
+# the whole sign-off on the final layout, and the project's own checks on its netlist and DEF
+SIGNOFF_OUT := build/signoff/full
+signoff: $(GDS)
+	@status=0; \
+	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
+		BANNED_DESIGNS="$(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v $(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v" \
+		|| status=1; \
+	exit $$status
 
 # model tests and sign-off's quick groups
 test:

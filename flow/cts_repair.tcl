@@ -1,0 +1,43 @@
+source flow/setup.tcl
+read_db $flow_dir/4_1_cts_tree.odb
+source $platform/setRC.tcl
+set_dont_use $banned_cells
+set block [ord::get_db_block]
+
+# constraints against the built tree
+# Read after the tree, the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/tsq_func.sdc
+estimate_parasitics -placement
+
+# electrical limits, then setup and hold at both corners
+# Sign-off read the select loop 0.44 ns slower than the flow's own extraction did, so setup
+# repair keeps 0.3 ns in hand here and at global route.
+repair_design
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05
+
+# shift-mode hold
+# Functional mode holds scan_en low, so the scan paths from Q to SCD are timed only in shift mode.
+read_sdc constraints/tsq_shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -min -digits 3 > $reports/4_2_cts_shift.txt
+
+read_sdc constraints/tsq_func.sdc
+detailed_placement
+check_placement -verbose
+
+# timing after repair
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/4_2_cts_timing.txt
+report_tns -max -digits 3 >> $reports/4_2_cts_timing.txt
+report_worst_slack -min -digits 3 >> $reports/4_2_cts_timing.txt
+report_clock_skew -digits 3 >> $reports/4_2_cts_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/4_2_cts_timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/4_2_cts_timing.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $reports/4_2_cts_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/4_2_cts_paths_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/4_2_cts_hold_fast.txt
+
+save_stage 4_2_cts
