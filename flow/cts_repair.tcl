@@ -17,10 +17,12 @@ repair_design
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
-# shift-mode hold
+# shift mode
 # Functional mode holds scan_en low, so the scan paths from Q to SCD are timed only in shift mode.
+# There test_mode also hands core_rst_n to every reset pin, within the 8 ns bound of the port.
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/4_2_cts_shift.txt
 
@@ -28,7 +30,7 @@ read_sdc constraints/tsq_func.sdc
 detailed_placement
 check_placement -verbose
 
-# timing after repair
+# timing after repair, functional mode
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $reports/4_2_cts_timing.txt
 report_tns -max -digits 3 >> $reports/4_2_cts_timing.txt

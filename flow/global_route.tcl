@@ -27,6 +27,7 @@ repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/5_1_global_route_shift.txt
 read_sdc constraints/tsq_func.sdc

@@ -13,9 +13,9 @@ set hold_margin 0.05
 set repair_rounds 3
 source $::env(ROUTED_REPAIR_HOOK)
 
-# shift-mode hold
+# shift mode, where core_rst_n reaches every reset pin within its 8 ns bound
 read_sdc constraints/tsq_shift.sdc
-set setup_margin 0.0
+set setup_margin 0.3
 set repair_rounds 2
 source $::env(ROUTED_REPAIR_HOOK)
 
