@@ -164,11 +164,11 @@ def main():
             if not (apart_x or apart_y):
                 sys.exit(f"floorplan: {first[0]} and {second[0]} are closer than the halo")
 
-    # pin edges: launch west, issue east below the keep-out near the fetch channel, texture,
-    # compare and the core clock south, AHB north, and test north but west of AHB
-    channel = middle + MARGIN_Y
-    issue_low = max(MARGIN_Y, channel - 250.0)
-    issue_high = min(channel + 250.0, keepout[1] - HALO)
+    # pin edges: launch west, issue east within the fetch channel's span, texture, compare and the
+    # core clock south, AHB north, and test north but west of AHB
+    # Issue pins beside the banks are reached only through the 20 um column east of them.
+    issue_low = boxes[0][5]
+    issue_high = boxes[1][3]
     half = round(die_width / 2)
     pin_sides = [
         ("vtx_* frag_*", "left:*"),
