@@ -10,23 +10,25 @@ set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
 estimate_parasitics -placement
 
-# electrical limits, then setup and hold at both corners
-# Sign-off read the select loop 0.44 ns slower than the flow's own extraction did, so setup
-# repair keeps 0.3 ns in hand here and at global route.
-repair_design
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.05
-
-# shift mode
+# electrical limits, then shift mode
 # Functional mode holds scan_en low, so the scan paths from Q to SCD are timed only in shift mode.
 # There test_mode also hands core_rst_n to every reset pin, within the 8 ns bound of the port.
+# Shift mode goes first, because its repairs had cost functional paths up to 2.25 ns.
+repair_design
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/4_2_cts_shift.txt
 
+# functional mode at both corners
+# Sign-off read paths of the select loop up to 0.57 ns slower than the flow's own extraction
+# did, so setup repair keeps 0.5 ns in hand here and at global route.
 read_sdc constraints/tsq_func.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.05
+
 detailed_placement
 check_placement -verbose
 

@@ -20,17 +20,18 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_con
 # antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 10
 
-# timing on the global routes, both modes
+# timing on the global routes, shift mode first
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.05
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/5_1_global_route_shift.txt
 read_sdc constraints/tsq_func.sdc
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.05
 
 # the repaired cells legalized and their nets routed again
 global_route -start_incremental

@@ -3,23 +3,23 @@ read_db $flow_dir/5_2_route.odb
 source $platform/setRC.tcl
 set_dont_use $banned_cells
 set ::clock_tree_built 1
-read_sdc constraints/tsq_func.sdc
 
-# setup and hold on extracted wires, functional mode
-# Sign-off extracts with the corner rules and read the select loop 0.44 ns slower than this
-# flow's nominal extraction, so setup keeps 0.5 ns in hand.
+# shift mode first, where core_rst_n reaches every reset pin within its 8 ns bound
+read_sdc constraints/tsq_shift.sdc
 set setup_margin 0.5
+set hold_margin 0.05
+set repair_rounds 2
+source $::env(ROUTED_REPAIR_HOOK)
+
+# functional mode
+# Sign-off extracts with the corner rules and read paths of the select loop up to 0.57 ns slower
+# than this flow's nominal extraction, so setup keeps 0.8 ns in hand.
+read_sdc constraints/tsq_func.sdc
+set setup_margin 0.8
 set hold_margin 0.05
 set repair_rounds 3
 source $::env(ROUTED_REPAIR_HOOK)
 
-# shift mode, where core_rst_n reaches every reset pin within its 8 ns bound
-read_sdc constraints/tsq_shift.sdc
-set setup_margin 0.3
-set repair_rounds 2
-source $::env(ROUTED_REPAIR_HOOK)
-
-read_sdc constraints/tsq_func.sdc
 check_placement -verbose
 check_antennas -report_file $reports/5_3_route_eco_antennas.txt
 save_stage 5_3_route_eco
