@@ -203,11 +203,13 @@ check-floorplan-fails:
 
 # the whole sign-off on the final layout, and the project's own checks on its netlist and DEF
 SIGNOFF_OUT := build/signoff/full
+# The checks are called as plain make, not $(MAKE): a recipe line that names $(MAKE) runs even
+# under make -n, which would start the whole sign-off on a dry run.
 signoff: $(GDS)
 	@status=0; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
+	make --no-print-directory check-floorplan || status=1; \
+	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
 		BANNED_DESIGNS="$(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v $(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v" \
 		|| status=1; \
 	exit $$status
