@@ -111,7 +111,8 @@ Ports
      - both
      - Eight ``core_clk`` chains (bits 7 to 0) and one ``fab_clk`` chain
        (bit 8). The chains are inserted after synthesis, so ``scan_out`` is
-       low in the RTL.
+       low in the RTL. In the netlist it carries the last register of each
+       chain, and its value is defined only in shift mode.
 
 Every output is low while its domain is in reset, except ``ahb_hreadyout``,
 which is high.

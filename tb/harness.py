@@ -31,7 +31,7 @@ FAB_INPUTS = ("ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", 
 # vector file keys, in the bench's check-mask order for outputs
 CORE_INPUT_KEYS = dict(zip(CORE_INPUTS, ("vv", "vd", "fv", "fd", "tv", "ts", "cv", "cs", "cp", "cr")))
 CORE_OUTPUT_KEYS = (("vtx_ready", "vr"), ("frag_ready", "fr"), ("issue_valid", "iv"), ("issue_slot", "is"),
-                    ("issue_op", "io"), ("issue_mask", "im"), ("scan_out", "so"))
+                    ("issue_op", "io"), ("issue_mask", "im"))
 FAB_INPUT_KEYS = dict(zip(FAB_INPUTS, ("hs", "ha", "ht", "hw", "hz", "hd", "hy")))
 FAB_OUTPUT_KEYS = (("ahb_hrdata", "rd"), ("ahb_hreadyout", "ro"), ("ahb_hresp", "re"))
 

@@ -13,7 +13,6 @@ module tsq_tb;
   localparam int CHECK_ISSUE_SLOT = 3;
   localparam int CHECK_ISSUE_OP = 4;
   localparam int CHECK_ISSUE_MASK = 5;
-  localparam int CHECK_SCAN_OUT = 6;
 
   // check mask bits of a fabric record
   localparam int CHECK_HRDATA = 0;
@@ -38,7 +37,6 @@ module tsq_tb;
     logic [5:0]   issue_slot;
     logic [119:0] issue_op;
     logic [3:0]   issue_mask;
-    logic [8:0]   scan_out;
   } core_record_t;
 
   typedef struct {
@@ -245,7 +243,6 @@ module tsq_tb;
       "is": record.issue_slot = value[5:0];
       "io": record.issue_op = value[119:0];
       "im": record.issue_mask = value[3:0];
-      "so": record.scan_out = value[8:0];
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -465,9 +462,6 @@ module tsq_tb;
     end
     if (record.check[CHECK_ISSUE_MASK] && issue_mask !== record.issue_mask) begin
       fail($sformatf("MISMATCH core cycle %0d issue_mask expected %h actual %h", cycle, record.issue_mask, issue_mask));
-    end
-    if (record.check[CHECK_SCAN_OUT] && scan_out !== record.scan_out) begin
-      fail($sformatf("MISMATCH core cycle %0d scan_out expected %h actual %h", cycle, record.scan_out, scan_out));
     end
   endtask
 
