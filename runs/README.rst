@@ -60,3 +60,53 @@ are ideal. Records of the runs are in the files named in the last column.
      - n/a
      - 52.0%
      - 2026-12-23-select-region.rst
+   * - route 1, select region, before ``0953c1c``
+     - global route (failed)
+     - +0.28
+     - 0
+     - +0.05
+     - 303,094
+     - n/a
+     - 40,156
+     - 55.0%
+     - 2026-12-23-clock-tree-and-route.rst
+   * - route 2, no region, before ``c640b79``
+     - GDS
+     - -0.23 (sign-off)
+     - -0.47 (sign-off)
+     - +0.077
+     - 79
+     - 0
+     - 38,607
+     - 55.5%
+     - 2026-12-23-clock-tree-and-route.rst
+   * - route 3, ``05ac581``
+     - GDS
+     - +0.18 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 66
+     - 0
+     - not recorded
+     - 55.4%
+     - 2026-12-23-clock-tree-and-route.rst
+   * - route 4, issue pins in the channel, ``fbfb8f1``
+     - GDS
+     - -0.031 (sign-off)
+     - -0.031 (sign-off)
+     - +0.058
+     - 220
+     - 0
+     - 39,210 (661,741)
+     - 55.2%
+     - 2026-12-23-clock-tree-and-route.rst
+   * - route 5, ``e108a6e``, whole sign-off
+     - GDS, sign-off
+     - +0.371 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 207
+     - 0
+     - 39,449 (664,295)
+     - 55.3%
+     - 2026-12-24-signoff.rst
