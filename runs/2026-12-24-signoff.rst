@@ -70,9 +70,10 @@ The gate-level runs fail in the testbench, not in the layout::
 The bench vectors expect ``scan_out`` low, as the RTL ties it. After the scan
 chains are stitched, each ``scan_out`` carries the last register of its chain in
 functional mode, so the compare cannot hold on a netlist. Equivalence and the
-RTL check leave these outputs out, and both passed. The bench has to skip
-``scan_out`` on netlists. Power and IR drop need the activity of the workload
-run, so they could not run either. The three stay in ``signoff/pending``.
+RTL check leave these outputs out, and both passed. Power and IR drop need the
+activity of the workload run, so they could not run either. Commit ``95825bc``
+then took ``scan_out`` out of the bench's compare. Gate simulation, power and IR
+drop have not been run with it, so the three stay in ``signoff/pending``.
 
 ``ahb_htrans[0]`` is unread by design: the slave tells transfers from IDLE and
 BUSY by ``HTRANS[1]`` alone. It is now listed under ``[[allow]]`` with that
