@@ -27,7 +27,7 @@ Results
      - setup +0.371 ns (func, slow), hold +0.100 ns (fast)
    * - clocks
      - pass
-     - earlier partial run: skew 0.151 ns, port skew 0.074 ns, clock slew 61 ps
+     - skew 0.224 ns, port skew 0.084 ns, clock slew 62 ps, latency 2.19 ns
    * - electrical, sdc, constrained, exceptions, corners, parasitics
      - pass
      -
