@@ -529,7 +529,8 @@ The macros follow the data flow. The two program-store banks face each other
 across a 160 um fetch channel in the east half, the lower one mirrored, so bit
 i of both banks lies at the same x and the bank mux and instruction register
 sit between their pin rows. The context SRAM lies west of the lower bank, with
-its PC bits at its east end towards the bank address pins. The four lane SRAMs
+its PC bits at its east end towards the bank address pins, and 140 um from
+the banks, since a narrower routing gap there overflowed at global route. The four lane SRAMs
 form two facing pairs in the north-west, each around its own channel of about
 60 um. No macro is turned by 90 degrees, every macro has a 20 um halo, and
 every pin row faces logic.
@@ -548,7 +549,7 @@ every pin row faces logic.
      - 1,082.40, 721.98
    * - context
      - R180
-     - 339.36, 623.70
+     - 239.52, 623.70
    * - lanes 0 and 1
      - MX, R0
      - 115.20, 892.08 and 115.20, 1,092.42
