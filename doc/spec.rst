@@ -635,6 +635,18 @@ Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty, must come within 5% of the period (0.42 ns) before the floorplan
 is frozen.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1c24e1d``, after the routed timing and the whole
+sign-off run showed no path or test that asks for an RTL change. The outline
+that the 52% starting utilization fixes from that RTL is a die of
+1,896.48 x 1,266.30 um (2,401,513 um2) around a core of 1,877.28 x 1,251.18 um
+(2,348,815 um2), resting on 583,549 um2 of standard cells after scan and
+626,554 um2 of SRAM (flow run of the placed design at that commit). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
 Protocol models
 ---------------
 
