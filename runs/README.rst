@@ -110,3 +110,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 39,449 (664,295)
      - 55.3%
      - 2026-12-24-signoff.rst
+   * - sign-off 2, layout of ``e108a6e``, bench of ``95825bc``
+     - whole sign-off, PASS
+     - +0.371 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 207
+     - 0
+     - 39,451 (664,306)
+     - 55.0%
+     - 2026-12-24-signoff-pass.rst
