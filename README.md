@@ -8,42 +8,46 @@ its instruction from a 1,024-instruction program store in two single-port SRAMs,
 decoded 120-bit quad operation per cycle to the SIMD. Shader programs and registers are written
 over AHB-Lite on an asynchronous 50 MHz fabric clock.
 
-![Placed layout of tsq](doc/layout.png)
+![Routed layout of tsq](doc/layout.png)
 
-The picture shows the placed design: lane SRAMs in the north-west, the context SRAM below them,
-the two program-store banks facing each other in the east, the select region in the south-west,
-and the keep-out at the north-east corner.
+The picture shows the routed block: lane SRAMs in the north-west, the context SRAM below them,
+the two program-store banks facing each other across the fetch channel in the east, the select
+logic in the south-west, and the keep-out at the north-east corner.
 
 ## Targets
 
-Figures come from the placed design of commit `1c24e1d` (flow through detailed placement, ideal
-clocks) and from sign-off's function checks on the same RTL. The design has not been routed yet,
-so it is **not signed off**.
+The layout of commit `e108a6e` (RTL frozen at `1c24e1d`) passes sign-off: the whole run of
+`signoff run signoff/tsq.toml` ended in **SIGNOFF PASS** (run record
+`runs/2026-12-24-signoff-pass.rst`, figures in `runs/signoff.csv`). The late kit update's ECO is
+prepared but not signed off.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | WNS >= 0 | +0.48 ns placed, ideal clocks | placement report `3_3_placed_timing` |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | -0.17 ns before the clock tree | placement report `3_3_placed_hold_fast` |
-| Fabric clock, 50 MHz, 0.6 ns uncertainty | WNS >= 0 | met at placement | placement report |
-| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met at sign-off | constrained; not yet timed on a routed layout | `constraints/` |
-| Select-to-issue latency | <= 5 cycles | 5 cycles (RTL assertion in every bench run) | bench, both simulators |
-| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 (`FIGURE issue_rate`) | sign-off bench, workload run |
-| Branching shader (reported only) | | 0.6912 (`FIGURE branch_rate`) | sign-off bench, branching run |
-| Starting utilization | 52% | 52.02% | floorplan outline report |
-| Static IR drop per rail | <= 3% | not yet measured | |
-| Hold buffers | < 8% of cell area | none inserted yet | |
-| Standard cells | about 31,000 | 30,727 after synthesis, 38,009 placed | cell-count reports |
-| Banned cells of the next kit release | none | 0 in every netlist | cell-count reports |
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.371 ns | sign-off slack, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.100 ns (fast), +0.339 ns (slow) | sign-off slack |
+| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | sign-off slack |
+| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met; port skew 0.084 ns | sign-off sdc, slack, clocks |
+| Select-to-issue latency | <= 5 cycles | 5 cycles (RTL assertion in every bench run) | bench on RTL and netlists |
+| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | sign-off bench, `FIGURE issue_rate` |
+| Branching shader (reported only) | | 0.6912 | sign-off bench, `FIGURE branch_rate` |
+| Starting utilization | 52% | 52.02% at the floorplan, 55.0% routed | outline report, sign-off placement |
+| Static IR drop per rail | <= 3% | 0.06% at 21.8 mW, fed at every TopMetal2 pin | sign-off ir |
+| Hold buffers | < 8% of cell area | 1.80% (1,634 cells) | `make check-hold-buffers` |
+| Standard cells | about 31,000 | 30,727 after synthesis, 39,451 routed | sign-off size, placement |
+| Banned cells of the next kit release | none | 0 in every netlist | `make check-banned-cells` |
+| DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
 
 ## Status
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the reference model, the RTL at
-64 slots, the testbench (11 runs, all passing in Verilator and in the four-state simulator),
-sign-off's bench, coverage and mutant checks, the protocol models (`make model`), synthesis,
-floorplan, scan, power grid and placement, with equivalence of the stitched netlist to the RTL.
+Closed: specification, reference model, RTL (frozen at `1c24e1d`), testbench (11 runs on RTL,
+synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants, protocol models,
+synthesis, scan (nine chains, flushed by `make check-scan`), floorplan, grid, clock trees,
+routing, GDS, hand-off views (`make handoff`) and the whole sign-off.
 
-Open: clock trees, routing, GDS, the whole sign-off run and the ECO for the next kit release.
-Every open sign-off item is listed in `signoff/pending`.
+Open: the ECO for the late kit update (`eco/`, `signoff/tsq_eco.toml`) has run once on a copy of
+the routed database but misses setup at sign-off's slow corner; the IR figure uses sign-off's
+default feed, not the chip's bumps; four control mutants survive (run record above).
+`signoff/pending` is empty.
 
 ## Use
 
@@ -54,6 +58,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 |---|---|
 | `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks and the floorplan and scan check |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
+| `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views |
+| `make signoff` | the whole sign-off and the project's own checks |
 | `make vectors` | the testbench's vector files, from the reference model |
 | `make bench` | every bench run in Verilator and in the four-state simulator |
 | `make model` | the Murphi models of the response accounting and the pipeline |
