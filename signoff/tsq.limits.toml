@@ -112,3 +112,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_issue_rate"      # FIGURE issue_rate of the sustained workload run
 min = 0.95
+
+# outline fixed at RTL freeze by the 52% starting utilization: 1,896.48 x 1,266.30 um die
+[[goal]]
+figure = "die_area_um2"
+min = 2401400
+max = 2401600
