@@ -16,6 +16,7 @@ CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACR
 SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 ROUTER_HOOKS := tools/tools.mk tools/extract.tcl tools/routed_repair.tcl
+ROUTED_REPORT := flow/extract.tcl flow/rc_spef.py flow/report_routed.tcl
 
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
@@ -100,23 +101,44 @@ global-route: $(GLOBAL_ROUTE)
 $(GLOBAL_ROUTE): $(call hashed,$(CTS) flow/global_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/5_1_global_route.log flow/global_route.tcl
 
+# timing of a routed stage
+# Extracted with the kit's nominal rules, then read at sign-off's RC corners, which scale the
+# nominal capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_CORNERS := --corner slow 1.12 --corner fast 0.88
+define routed_report
+	STAGE=$(FLOW_DIR)/$(1).def SPEF=$(FLOW_DIR)/$(1).spef RULES=$(EXTRACT_RULES) \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FLOW_DIR)/$(1)_extract.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/$(1)_extract.log; exit 1; }
+	python3 flow/rc_spef.py $(FLOW_DIR)/$(1).spef $(RC_CORNERS) > /dev/null
+	STAGE=$(1) $(PNR) -log $(FLOW_DIR)/$(1)_report.log flow/report_routed.tcl
+	@head -3 $(REPORTS)/$(1)_timing.txt
+endef
+
+# extraction rules of the slow corner, for repair on the routed database
+RULES_SLOW := $(FLOW_DIR)/rc/rules_slow
+$(RULES_SLOW): $(call hashed,flow/rc_corner.py)
+	python3 flow/rc_corner.py --rules $(EXTRACT_RULES) --scale 1.12 --out $@
+
 # fill and detailed route
 route: $(ROUTE)
 route-eco: $(ROUTE_ECO)
-$(ROUTE): $(call hashed,$(GLOBAL_ROUTE) flow/detail_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+$(ROUTE): $(call hashed,$(GLOBAL_ROUTE) flow/detail_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS) $(ROUTED_REPORT))
 	$(PNR) -log $(FLOW_DIR)/5_2_route.log flow/detail_route.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_2_route.v > $(REPORTS)/5_2_route.cells
+	$(call routed_report,5_2_route)
 
 # last timing repair on the routed database, with extracted wires
-$(ROUTE_ECO): $(call hashed,$(ROUTE) flow/route_eco.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+$(ROUTE_ECO): $(call hashed,$(ROUTE) $(RULES_SLOW) flow/route_eco.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/5_3_route_eco.log flow/route_eco.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_3_route_eco.v > $(REPORTS)/5_3_route_eco.cells
 
 # final database and GDS
 # The GDS takes every cell from the kit's own layouts, never from the LEF abstracts.
 final: $(FINAL)
-$(FINAL): $(call hashed,$(ROUTE_ECO) flow/final.tcl $(LAYOUT_SETUP))
+$(FINAL): $(call hashed,$(ROUTE_ECO) flow/final.tcl $(LAYOUT_SETUP) $(ROUTED_REPORT))
 	$(PNR) -log $(FLOW_DIR)/6_final.log flow/final.tcl
+	$(call routed_report,6_final)
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \

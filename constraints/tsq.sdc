@@ -19,6 +19,11 @@ if {![info exists timing_view] || !$timing_view} {
 }
 set_load 0.020 [all_outputs]
 
+# data transition limit
+# Repair left drive-1 cells on 84 to 187 fF with transitions over 1 ns at the slow corner, well inside
+# the cells' own 2.5 ns limit. Data pins are held to 0.75 ns, about 9% of the core period.
+set_max_transition -data_path 0.75 [all_clocks]
+
 # test controls
 # both are static within a mode, so each mode fixes them and the other mode's paths are left out
 set_case_analysis $scan_mode [get_ports scan_en]

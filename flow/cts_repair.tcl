@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/4_1_cts_tree.odb
-source $platform/setRC.tcl
+set_rc_corners
 set_dont_use $banned_cells
 set block [ord::get_db_block]
 
@@ -17,16 +17,15 @@ estimate_parasitics -placement
 repair_design
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/4_2_cts_shift.txt
 
 # functional mode at both corners
-# Sign-off read paths of the select loop up to 0.57 ns slower than the flow's own extraction
-# did, so setup repair keeps 0.5 ns in hand here and at global route.
+# Setup keeps the routed repair's margin, since the estimates are spread to sign-off's RC corners.
 read_sdc constraints/tsq_func.sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 
 detailed_placement

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/5_1_global_route.odb
-source $platform/setRC.tcl
+set_rc_corners
 set_dont_use $banned_cells
 set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
@@ -14,15 +14,4 @@ check_placement -verbose
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_route_antennas.txt
 
-# The database and DEF are written before extraction, which drops the router's patches.
 save_stage 5_2_route
-
-# timing on extracted wires, both corners
-source $::env(EXTRACT_HOOK)
-report_worst_slack -max -digits 3 > $reports/5_2_route_timing.txt
-report_tns -max -digits 3 >> $reports/5_2_route_timing.txt
-report_worst_slack -min -digits 3 >> $reports/5_2_route_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_2_route_timing.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_2_route_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/5_2_route_paths_slow.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/5_2_route_hold_fast.txt

@@ -7,6 +7,8 @@ import sys
 
 UTILIZATION = 0.52
 ASPECT = 1.5
+# core outline fixed at RTL freeze, where the netlist gave it at UTILIZATION and ASPECT
+FROZEN_CORE = (1877.28, 1251.18)
 KEEPOUT = 150.0
 HALO = 20.0
 SITE_WIDTH = 0.48
@@ -102,9 +104,11 @@ def main():
     scan_area = cell_area + scan_growth
 
     # outline
+    # Later netlists of the frozen RTL keep the outline, and the report shows what they would give.
     core_area = (scan_area + macro_area) / UTILIZATION + KEEPOUT * KEEPOUT
-    core_width = snap(math.sqrt(ASPECT * core_area), SITE_WIDTH)
-    core_height = snap(core_width / ASPECT, ROW_HEIGHT)
+    derived_width = snap(math.sqrt(ASPECT * core_area), SITE_WIDTH)
+    derived_height = snap(derived_width / ASPECT, ROW_HEIGHT)
+    core_width, core_height = FROZEN_CORE
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
     # the keep-out takes 150 x 150 um of the core and runs on to the die edge
@@ -201,6 +205,7 @@ def main():
         report.write(f"standard-cell area after scan {scan_area:.0f} um2\n")
         report.write(f"SRAM area {macro_area:.0f} um2\n")
         report.write(f"core area ({scan_area:.0f} + {macro_area:.0f}) / {UTILIZATION} + {KEEPOUT:.0f} x {KEEPOUT:.0f} = {core_area:.0f} um2\n")
+        report.write(f"core from this netlist {derived_width:.2f} x {derived_height:.2f} um, frozen core kept\n")
         report.write(f"core {core_width:.2f} x {core_height:.2f} um ({core_width * core_height:.0f} um2, aspect {core_width / core_height:.3f})\n")
         report.write(f"die {die_width:.2f} x {die_height:.2f} um\n")
         report.write(f"utilization outside the keep-out {(scan_area + macro_area) / free_area:.4f}\n")

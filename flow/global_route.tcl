@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/4_2_cts.odb
-source $platform/setRC.tcl
+set_rc_corners
 set_dont_use $banned_cells
 set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
@@ -25,12 +25,12 @@ estimate_parasitics -global_routing
 repair_design
 read_sdc constraints/tsq_shift.sdc
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/5_1_global_route_shift.txt
 read_sdc constraints/tsq_func.sdc
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 
 # the repaired cells legalized and their nets routed again

@@ -18,13 +18,37 @@ foreach macro $macros {
 }
 
 # corners
-# the SRAMs are characterized at -55 C for the fast corner, the cells at -40 C
+# The cells are timed with the flow platform's Liberty, which sign-off reads. The kit's newer release
+# of the same corners differs in some tables and in pin capacitance ranges.
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# wire estimates by corner
+# The platform's fitted values are nominal. Sign-off times the slow corner with 12% more wire
+# capacitance and the fast one with 12% less, so the estimates are spread the same way.
+set rc_corners {slow 1.12 fast 0.88}
+proc set_rc_corners {} {
+    set lines [split [read [set file [open $::platform/setRC.tcl]]] \n]
+    close $file
+    foreach {corner factor} $::rc_corners {
+        foreach line $lines {
+            if {![regexp {^set_(layer|wire)_rc\s} $line]} {
+                continue
+            }
+            set words [regsub -all {\s+} [string trim $line] " "]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $factor}]
+            }
+            {*}$words -corner $corner
+        }
+    }
 }
 
 # banned cells
@@ -36,7 +60,7 @@ set_dont_use $banned_cells
 proc read_design {db} {
     read_db $db
     read_sdc constraints/tsq_func.sdc
-    source $::platform/setRC.tcl
+    set_rc_corners
 }
 
 proc save_stage {name} {
