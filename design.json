@@ -33,7 +33,7 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "tsq_tb", "files": ["tb/tsq_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 8,
             "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=ahb", "+test=errors",
-                         "+test=bound", "+test=control", "+test=branching", "+test=resets",
+                         "+test=bound", "+test=control", "+test=branching", "+test=compare", "+test=resets",
                          "+test=reset_core_crossing", "+test=reset_fab_crossing"],
             "timescale": "1ns/1ps"},
   "spec": "doc/spec.rst",

@@ -458,6 +458,81 @@ def run_branching(h):
     h.note(f"branching issue rate {rate:.4f} from cycle {window_start} to {window_stop}")
 
 
+def compare_launch(rng):
+    # P3 is set in every lane but lane 1, so a compare guarded by it leaves lane 1 out of its mask; P5 starts clear
+    records = []
+    for lane in range(4):
+        predicates = rng.getrandbits(7) & ~0b10100
+        if lane != 1:
+            predicates |= 0b100
+        records.append(isa.lane_record(1, predicates, rng.getrandbits(8)))
+    return isa.launch_word(records)
+
+
+def run_compare(h):
+    rng = h.random
+    program = [
+        isa.tex(rd=1, ra=rng.randrange(32), wait=1),
+        isa.cmp(pdst=5, func=rng.randrange(64), ra=rng.randrange(32), rb=rng.randrange(32), guard=3),
+        isa.alu(func=1, guard=5),
+        isa.alu(func=2, guard=5, negate=1),
+        isa.if_block(guard=5),
+        isa.alu(func=3),
+        isa.endif(),
+        isa.end(),
+    ]
+    start(h, [(0x000, program)], vtx_base=0x000, frag_base=0x000, bound=0)
+    h.simd.texture_latency = lambda: 150
+    h.simd.compare_latency = lambda: rng.randrange(2, 10)
+
+    # results of the chosen slots; the compare mask is 1101, so lane 1 must keep its P5 in slot 54
+    results = {18: 0b1101, 54: 0b0110}
+    held_back = {22: 0b1001, 25: 0b0101}
+    waiting = set()
+    both_held = []
+
+    def steer(harness, cycle, expected):
+        for entry in list(harness.simd.compare):
+            due, issued, slot, pred, result = entry
+            if slot in held_back:
+                harness.simd.compare.remove(entry)
+                waiting.add(slot)
+            elif slot in results:
+                harness.simd.compare[harness.simd.compare.index(entry)] = (due, issued, slot, pred, results[slot])
+        states = harness.model.slots_state
+        if states[22].held_valid and states[25].held_valid:
+            both_held.append(cycle)
+
+    def lane_write_next(clone):
+        return clone.core_cycle >= h.core_cycle + 2 and clone.model._decode().lane_write is not None
+
+    # 46 fragment quads fill slots 63 down to 18 while their first texture loads are out
+    h.watchers.append(steer)
+    h.frag.words = [compare_launch(rng) for _ in range(46)]
+    h.run_until(lambda: len(waiting) == 2, 2000, "compares of slots 22 and 25 at the port")
+
+    # results for slots 22 and 25 in consecutive cycles, the second acting while a decode holds the lane write port
+    before, _ = h.lookahead(lane_write_next, 400)
+    if before is None:
+        raise RuntimeError("no lane write by a decode ahead")
+    h.simd.stray_compare[before - 1] = (22, 5, held_back[22])
+    h.simd.stray_compare[before] = (25, 5, held_back[25])
+    h.drain(limit=4000)
+    if not both_held:
+        raise RuntimeError("slots 22 and 25 never held a compare result together")
+    h.note(f"slots 22 and 25 hold compare results together from cycle {both_held[0]} to {both_held[-1]}")
+
+    # the operation guarded by P5 shows the written lanes of each chosen slot
+    results.update(held_back)
+    for slot, result in sorted(results.items()):
+        masks = [mask for _, number, op, mask in h.simd.issued
+                 if number == slot and isa.operation_fields(op)["opcode"] == isa.ALU
+                 and isa.operation_fields(op)["func"] == 1]
+        if masks != [result & 0b1101] or not masks[0]:
+            raise RuntimeError(f"slot {slot}: P5-guarded masks {masks}, expected {result & 0b1101:04b}")
+        h.note(f"slot {slot}: compare result {result:04b} under mask 1101 gives P5-guarded mask {masks[0]:04b}")
+
+
 def traffic(h, rng, fragments=12, vertices=4):
     h.frag.words = [random_launch(rng, active=ALL_ACTIVE) for _ in range(fragments)]
     h.vtx.words = [random_launch(rng, active=ALL_ACTIVE) for _ in range(vertices)]
@@ -652,6 +727,7 @@ RUNS = {
     "bound": (run_bound, 1, "vertex bound at launch and at the arbiter"),
     "control": (run_control, 1, "nested IF, ELSE, ENDIF and counted loops"),
     "branching": (run_branching, 1, "branching shader issue rate"),
+    "compare": (run_compare, 1, "compare results on chosen slots, two held at once, a lane outside the compare mask"),
     "resets": (run_resets, 1, "each reset alone, both together, minimum length, mid-traffic"),
     "reset_core_crossing": (run_reset_core_crossing, 1, "core reset in each cycle of crossing transfers"),
     "reset_fab_crossing": (run_reset_fab_crossing, 1, "fabric reset in each cycle of crossing transfers"),
