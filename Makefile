@@ -14,7 +14,7 @@ include flow/config.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
-LAYOUT_SETUP := flow/setup.tcl $(SDC)
+LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC)
 ROUTER_HOOKS := tools/tools.mk tools/extract.tcl tools/routed_repair.tcl
 ROUTED_REPORT := flow/extract.tcl flow/rc_spef.py flow/report_routed.tcl
 
@@ -176,6 +176,9 @@ $(PICTURES)/final_small.png: $(FINAL) scripts/layout_picture.tcl
 # hand-off views of both levels
 include flow/handoff.mk
 
+# the ECO at the updated kit, on the final database
+include eco/eco.mk
+
 # checks on the flow through global placement
 # A constraint that matches nothing only warns while the constraints are read, so those warnings fail here.
 flow-checks: $(SCAN)
@@ -197,8 +200,9 @@ early: $(PLACED)
 	signoff run signoff/tsq.toml --early $(FLOW_DIR)/3_3_placed.def --out $(FLOW_DIR)/early -j $(THREADS)
 
 # floorplan and scan targets
-check-floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_3_placed.def --floorplan $(FLOW_DIR)/2_floorplan.def \
+FLOORPLAN_CHECK_DEF ?= $(FLOW_DIR)/3_3_placed.def
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def \
 		$(addprefix --lef ,$(CELL_LEFS)) --settings flow/floorplan.tcl
 
 # the same check on a small design that breaks each rule must fail with its findings, not crash
@@ -210,17 +214,25 @@ check-floorplan-fails:
 	status=$$?; grep -E '^(FAIL|floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan refused"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
 
-# the whole sign-off on the final layout, and the project's own checks on its netlist and DEF
-SIGNOFF_OUT := build/signoff/full
+# the whole sign-off of both levels, and the project's own checks on each level's netlist and DEF
 # The checks are called as plain make, not $(MAKE): a recipe line that names $(MAKE) runs even
 # under make -n, which would start the whole sign-off on a dry run.
-signoff: $(GDS)
+SIGNOFF_OUT := build/signoff/tsq
+SIGNOFF_ECO_OUT := build/signoff/tsq_eco
+MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v \
+	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v
+signoff: $(GDS) $(ECO_DIR)/tsq_eco.gds
 	@status=0; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	make --no-print-directory check-floorplan || status=1; \
 	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
-		BANNED_DESIGNS="$(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v $(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v" \
-		|| status=1; \
+		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
+	signoff run signoff/tsq_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
+	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
+	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
+		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
+	make --no-print-directory eco-report || status=1; \
+	if [ $$status -eq 0 ]; then echo "both levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
 
 # model tests and sign-off's quick groups

@@ -2,20 +2,20 @@ include tools/eco.mk
 
 KIT_ECO := build/kit_eco
 ECO_DIR := build/eco
-ECO_START := build/flow/6_final.odb
-ECO_START_DEF := build/flow/6_final.def
+ECO_START := $(FLOW_DIR)/6_final
 ECO_KIT_FILES := $(KIT_ECO)/banned_cells.tcl $(KIT_ECO)/setRC.tcl $(KIT_ECO)/IHP_rcx_patterns.rules \
 	$(KIT_ECO)/lef/sg13g2_tech.lef \
 	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_ECO)/lib/sg13g2_stdcell_$(corner).lib)
 ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_SRAM_LEFS := $(foreach macro,$(MACROS),$(if $(wildcard $(ECO_PLATFORM)/lef/$(macro).lef),$(ECO_PLATFORM)/lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
 ECO_LEFS := $(KIT_ECO)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_SRAM_LEFS)
+ECO_SETUP := eco/eco.tcl eco/report.tcl flow/rc_corners.tcl flow/extract.tcl flow/rc_spef.py $(SDC) $(ECO_HOOKS)
 
 .PHONY: kit-update kit-update-check kit-update-fails eco eco-report eco-report-fails eco-gds
 
 # updated kit
 kit-update: $(ECO_KIT_FILES)
-$(ECO_KIT_FILES) &: eco/kit_update.py
+$(ECO_KIT_FILES) &: $(call hashed,eco/kit_update.py)
 	python3 eco/kit_update.py --out $(KIT_ECO) > $(KIT_ECO).log 2>&1 || { cat $(KIT_ECO).log; exit 1; }
 	@cat $(KIT_ECO)/kit_update.txt
 
@@ -37,14 +37,43 @@ kit-update-fails: $(ECO_KIT_FILES) eco/check_kit_update.py
 		else echo "$$name: bad copy not refused (exit $$status)"; exit 1; fi; \
 	done
 
-# ECO on the signed-off database
+# timing of an ECO stage at the updated kit
+# The stage is extracted with the updated nominal rules and read at sign-off's RC corners.
+define eco_report
+	STAGE=$(2).def SPEF=$(ECO_DIR)/$(1).spef RULES=$(KIT_ECO)/IHP_rcx_patterns.rules TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef \
+		openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_DIR)/$(1)_extract.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/$(1)_extract.log; exit 1; }
+	python3 flow/rc_spef.py $(ECO_DIR)/$(1).spef $(RC_CORNERS) > /dev/null
+	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) STAGE=$(1) ODB=$(2).odb $(ECO_PNR) -log $(ECO_DIR)/$(1)_report.log eco/report.tcl
+	@head -4 $(ECO_DIR)/reports/$(1)_timing.txt
+endef
+
+# one round of repair on the routed database
+define eco_round
+	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) ROUND=$(1) ECO_IN=$(2).odb ECO_SPEF=$(ECO_DIR)/$(3) \
+		$(ECO_PNR) -log $(ECO_DIR)/$(1).log eco/eco.tcl
+	$(call eco_report,$(1),$(ECO_DIR)/$(1))
+endef
+
+# the signed-off database at the updated kit
+$(ECO_DIR)/0_start_slow.spef: $(call hashed,$(ECO_START).odb $(ECO_KIT_FILES) $(ECO_SETUP))
+	@mkdir -p $(ECO_DIR)/reports
+	$(call eco_report,0_start,$(ECO_START))
+
+# two rounds, the second for what the first left after routing
+$(ECO_DIR)/1_eco.odb: $(call hashed,$(ECO_DIR)/0_start_slow.spef)
+	$(call eco_round,1_eco,$(ECO_START),0_start)
+$(ECO_DIR)/2_eco.odb: $(call hashed,$(ECO_DIR)/1_eco.odb)
+	$(call eco_round,2_eco,$(ECO_DIR)/1_eco,1_eco)
+
 eco: $(ECO_DIR)/tsq_eco.odb
-$(ECO_DIR)/tsq_eco.odb: $(ECO_START) $(ECO_KIT_FILES) eco/eco.tcl constraints/tsq_func.sdc constraints/tsq_shift.sdc
-	@mkdir -p $(ECO_DIR)
-	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(ECO_PNR) -log $(ECO_DIR)/eco.log eco/eco.tcl
+$(ECO_DIR)/tsq_eco.odb: $(ECO_DIR)/2_eco.odb
+	for kind in def v spef; do cp $(ECO_DIR)/2_eco.$$kind $(ECO_DIR)/tsq_eco.$$kind; done
+	for corner in slow fast; do cp $(ECO_DIR)/2_eco_$$corner.spef $(ECO_DIR)/tsq_eco_$$corner.spef; done
+	cp $(ECO_DIR)/2_eco.odb $@
 
 eco-gds: $(ECO_DIR)/tsq_eco.gds
-$(ECO_DIR)/tsq_eco.gds: $(ECO_DIR)/tsq_eco.odb flow/gds_merge.py
+$(ECO_DIR)/tsq_eco.gds: $(call hashed,$(ECO_DIR)/tsq_eco.odb flow/gds_merge.py)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
 		--map $(ECO_PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(ECO_DIR)/gds.log 2>&1; \
@@ -53,7 +82,7 @@ $(ECO_DIR)/tsq_eco.gds: $(ECO_DIR)/tsq_eco.odb flow/gds_merge.py
 
 # instance changes, banned cells, SRAM places, pins and outline against the signed-off layout
 eco-report: $(ECO_DIR)/tsq_eco.odb $(ECO_KIT_FILES) eco/change_report.py
-	python3 eco/change_report.py --start $(ECO_START_DEF) --eco $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
+	python3 eco/change_report.py --start $(ECO_START).def --eco $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
 		--banned $(KIT_ECO)/banned_cells.tcl > $(ECO_DIR)/change_report.txt 2>&1; \
 		status=$$?; cat $(ECO_DIR)/change_report.txt; exit $$status
 

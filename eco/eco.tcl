@@ -1,5 +1,6 @@
 set kit_eco $::env(KIT_ECO)
 set eco_dir $::env(ECO_DIR)
+set round $::env(ROUND)
 set reports $eco_dir/reports
 file mkdir $reports
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -16,14 +17,22 @@ foreach macro $macros {
     read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-# signed-off database
-read_db $::env(ECO_START)
+# database of the round before, with its wires extracted at sign-off's RC corners
+# Estimates serve only the nets that repair changes.
+read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 source $kit_eco/banned_cells.tcl
 set_dont_use $banned_cells
-source $kit_eco/setRC.tcl
+source flow/rc_corners.tcl
+set_rc_corners $kit_eco/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/tsq_func.sdc
+
+proc read_constraints {mode} {
+    read_sdc constraints/tsq_$mode.sdc
+    read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+    read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+}
+read_constraints func
 
 proc banned_instances {} {
     set found {}
@@ -35,27 +44,7 @@ proc banned_instances {} {
     return $found
 }
 
-proc report_extracted {stage} {
-    extract_parasitics -ext_model_file $::kit_eco/IHP_rcx_patterns.rules
-    write_spef $::eco_dir/$stage.spef
-    read_spef $::eco_dir/$stage.spef
-    set out $::reports/$stage.txt
-    report_worst_slack -max -digits 3 > $out
-    report_tns -max -digits 3 >> $out
-    report_worst_slack -min -digits 3 >> $out
-    report_tns -min -digits 3 >> $out
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
-    report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out
-    report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out
-    report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $::reports/${stage}_paths_slow.txt
-    report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $::reports/${stage}_hold_fast.txt
-}
-
-# signed-off layout with the new capacitance
-# Extraction uses the updated rules at nominal RC. Sign-off spreads them to its max and min RC.
-report_extracted 0_start
-
-# signed-off cells and their nets, to find what the ECO touched
+# cells and their nets at the start of the round, to find what it touched
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     set nets {}
@@ -83,7 +72,7 @@ global_route -start_incremental
 # cell stops the ECO, because replacing it by several cells is a logic change of its own.
 set banned [banned_instances]
 sta::make_equiv_cells [get_libs *]
-set out [open $reports/1_banned.txt w]
+set out [open $reports/${round}_banned.txt w]
 puts $out "banned instances in the signed-off database: [llength $banned]"
 foreach inst $banned {
     set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
@@ -104,21 +93,19 @@ foreach inst $banned {
 close $out
 
 # repair by sizing and buffering only
-# Pin swaps, gate clones, remapping and buffer removal are left out, so that the netlist keeps its
-# logic and every change is an added or a resized cell. Setup repair moves no cell and leaves the
-# clock tree alone.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05 -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
-    -skip_vt_swap -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+# The netlist keeps its logic, so every change is an added or a resized cell, and no cell moves.
+# Setup keeps 0.05 ns in hand for the nets that repair changes, which are estimated until routed.
+set setup_margin 0.05
+set hold_margin 0.05
+source $::env(ECO_REPAIR_HOOK)
+report_worst_slack -max -digits 3 > $reports/${round}_repair.txt
+report_worst_slack -min -digits 3 >> $reports/${round}_repair.txt
 
 # shift-mode hold
-read_sdc constraints/tsq_shift.sdc
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -skip_cell_moves
-report_worst_slack -min -digits 3 > $reports/2_repair_shift.txt
-read_sdc constraints/tsq_func.sdc
+read_constraints shift
+source $::env(ECO_HOLD_HOOK)
+report_worst_slack -min -digits 3 > $reports/${round}_repair_shift.txt
+read_constraints func
 
 # legalize new and resized cells only
 # Repair can shift a neighbour to make room. Such a cell goes back to its signed-off place and is
@@ -169,23 +156,23 @@ foreach name [dict keys $touched] {
         incr rerouted
     }
 }
-puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires"
+puts "ECO $round: [dict size $touched] nets touched, $rerouted of them had wires"
 
 # fill and detailed route
 # Fill goes in ahead of the router, as in the flow: plain fill cells only, since the kit's decap
 # cells break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-global_route -end_incremental -congestion_report_file $reports/3_congestion.rpt
-detailed_route -output_drc $reports/3_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/3_antennas.txt
+global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
+if {[dict size $touched]} {
+    detailed_route -output_drc $reports/${round}_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/${round}_antennas.txt
 
-write_db $eco_dir/tsq_eco.odb
-write_def $eco_dir/tsq_eco.def
-write_verilog $eco_dir/tsq_eco.v
+write_db $eco_dir/$round.odb
+write_def $eco_dir/$round.def
+write_verilog $eco_dir/$round.v
 
-# timing of the ECO layout with the new capacitance
-report_extracted 4_eco
-set out [open $reports/4_banned.txt w]
-puts $out "banned instances in the ECO database: [llength [banned_instances]]"
+set out [open $reports/${round}_banned_left.txt w]
+puts $out "banned instances after the round: [llength [banned_instances]]"
 close $out

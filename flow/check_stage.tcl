@@ -2,7 +2,7 @@ source flow/setup.tcl
 set mode $::env(MODE)
 read_db $flow_dir/3_2_scan.odb
 read_sdc constraints/tsq_$mode.sdc
-set_rc_corners
+set_rc_corners $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set failures {}

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/4_1_cts_tree.odb
-set_rc_corners
+set_rc_corners $platform/setRC.tcl
 set_dont_use $banned_cells
 set block [ord::get_db_block]
 

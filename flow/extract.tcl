@@ -4,8 +4,12 @@ set stage $::env(STAGE)
 set spef $::env(SPEF)
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-# views as the router wrote the DEF against them
-read_lef $platform/lef/sg13g2_tech.lef
+# views as the router wrote the DEF against them, the updated kit's technology LEF for the ECO
+if {[info exists ::env(TECH_LEF)]} {
+    read_lef $::env(TECH_LEF)
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+}
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     if {[file exists $platform/lef/$macro.lef]} {

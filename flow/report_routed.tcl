@@ -23,9 +23,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $rep
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/${stage}_hold_fast.txt
 
 # endpoints for the comparison with sign-off
-report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -format end -digits 4 \
+report_checks -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -format end -digits 4 \
     > $reports/${stage}_setup_slow.end
-report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 -format end -digits 4 \
+report_checks -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 -format end -digits 4 \
     > $reports/${stage}_hold_fast.end
 
 # shift mode

@@ -30,26 +30,7 @@ foreach macro $macros {
 }
 
 # wire estimates by corner
-# The platform's fitted values are nominal. Sign-off times the slow corner with 12% more wire
-# capacitance and the fast one with 12% less, so the estimates are spread the same way.
-set rc_corners {slow 1.12 fast 0.88}
-proc set_rc_corners {} {
-    set lines [split [read [set file [open $::platform/setRC.tcl]]] \n]
-    close $file
-    foreach {corner factor} $::rc_corners {
-        foreach line $lines {
-            if {![regexp {^set_(layer|wire)_rc\s} $line]} {
-                continue
-            }
-            set words [regsub -all {\s+} [string trim $line] " "]
-            set index [lsearch -exact $words -capacitance]
-            if {$index >= 0} {
-                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $factor}]
-            }
-            {*}$words -corner $corner
-        }
-    }
-}
+source flow/rc_corners.tcl
 
 # banned cells
 # The next kit release bans every delay cell and the drive-1 AND-OR cover. Replacing hundreds of
@@ -60,7 +41,7 @@ set_dont_use $banned_cells
 proc read_design {db} {
     read_db $db
     read_sdc constraints/tsq_func.sdc
-    set_rc_corners
+    set_rc_corners $::platform/setRC.tcl
 }
 
 proc save_stage {name} {
