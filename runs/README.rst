@@ -120,3 +120,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 39,451 (664,306)
      - 55.0%
      - 2026-12-24-signoff-pass.rst
+   * - mutant check, bench run ``compare`` of ``7dbd32c``
+     - mutants, design, bench, coverage, gatesim PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-24-mutants.rst
