@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -17,9 +18,14 @@ def main():
     args = parser.parse_args()
 
     # the routed design, with vias built from the technology LEF
+    # The reader takes relative LEF paths from the DEF's folder and drops the vias of a LEF that it
+    # cannot find with a warning only, so the paths are made absolute and must exist.
+    missing = [path for path in args.lef if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"gds_merge: no LEF file {', '.join(missing)}")
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
-    lefdef.lef_files = args.lef
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.map_file = args.map
     lefdef.read_lef_with_def = False
     lefdef.read_all_layers = False

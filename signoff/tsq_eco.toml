@@ -139,3 +139,9 @@ reason = "program-store read data held on the core side until acknowledged; the 
 scheme = "qualified"
 from = ["u_fabric.u_status_crossing.snapshot_count", "u_fabric.u_status_crossing.snapshot_idle", "u_fabric.u_status_crossing.snapshot_tag", "u_fabric.u_status_crossing.snapshot_error"]
 reason = "status snapshot held on the core side while its request toggle is in flight; the registers load it only on the toggle from u_fabric.u_status_crossing.u_sync_sreq"
+
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells transfers from IDLE and BUSY by HTRANS[1] alone and handles NONSEQ and SEQ alike, so HTRANS[0] is never read"
