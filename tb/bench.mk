@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 8.474
 BENCH_RUNS := workload random_seed1 random_seed2 ahb errors bound control branching resets \
-	reset_core_crossing reset_fab_crossing
+	reset_core_crossing reset_fab_crossing compare
 
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
