@@ -6,7 +6,8 @@ requirements and the plan. Each row below is a fault that was shown with a
 concrete case, and the change that the plan or the specification took for it.
 Rows R14 to R16 come from a second reading of the plan, taken after the
 specification was written. Row R17 is a fault of the plan that the first
-global route showed. The last column names the testbench run (``+test=``
+global route showed. Rows R18 to R20 are faults of the flow that the closure
+of the late kit update showed. The last column names the testbench run (``+test=``
 plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
 
 .. list-table::
@@ -32,8 +33,8 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - serious
      - A held compare register in each slot; compare pending clears only
        with the write; a result with nothing pending is a recorded stray.
-     - ``control``, ``random``; pipeline Murphi model; RTL assertion that no
-       word is read and written in one cycle
+     - ``control``, ``random``, ``compare``; pipeline Murphi model; RTL
+       assertion that no word is read and written in one cycle
    * - R3
      - A push writes two context words and a loop back-edge reads one and
        writes two, but port B gives one write a cycle, so a write was lost.
@@ -47,14 +48,14 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        bus left reset was lost.
      - serious
      - ``fab_rst_n`` is used directly; its recovery and removal are timed.
-     - ``reset_fab``, ``reset_both``; sign-off recovery and removal
+     - ``resets``, ``reset_fab_crossing``; sign-off recovery and removal
    * - R5
      - After a core reset alone, a texture return for the old quad reaches
        the new quad in the same slot.
      - serious
      - Integration rule: the core reset also resets the SIMD and the
        texture path.
-     - ``reset_core``; accounting Murphi model
+     - ``resets``; accounting Murphi model
    * - R6
      - The four cells banned by the next kit release would be placed by
        hundreds, and replacing them would exceed the ECO's 10% limit.
@@ -69,7 +70,7 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - Each side sees the other's reset and ignores its requests while it
        is in reset; the configuration is sent again after either reset;
        launches wait for it.
-     - ``reset_core``, ``reset_fab``, ``reset_cross``
+     - ``resets``, ``reset_core_crossing``, ``reset_fab_crossing``
    * - R8
      - A stray return in the cycle a load of the same slot is decoded left
        the counter at zero.
@@ -82,7 +83,7 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        another instruction.
      - moderate
      - Superseded by R15: the whole core takes a synchronous reset.
-     - ``reset_cross``
+     - ``reset_core_crossing``
    * - R10
      - The SRAM clock offset was sized for hold at the fast corner, but
        SRAM hold at slow is 0.80 to 1.03 ns.
@@ -124,7 +125,7 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - serious
      - Assertion and release of the core reset both pass the synchronizer,
        and every core register is reset synchronously.
-     - ``reset_cross``, with read-back of the store
+     - ``reset_core_crossing``, with read-back of the store
    * - R16
      - A fabric reset cleared the held address and data while the core,
        which had already seen the request, took them.
@@ -132,7 +133,7 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - Held data of the crossings has no reset and changes only with a new
        request; the core completes a taken store access within seven core
        cycles; the fabric reset lasts at least four ``fab_clk`` cycles.
-     - ``reset_cross``
+     - ``reset_fab_crossing``
    * - R17
      - The select region took its members by instance name. Synthesis names
        the registers by their module but most gates not, so the region held
@@ -147,3 +148,35 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        same placement asked for 30.2% of the tracks with 0.4% of the die
        over capacity.
      - global route of the placed design (runs table)
+   * - R18
+     - The routed stages timed with the router's own extraction at nominal
+       RC and the kit's newer Liberty, while sign-off times the platform's
+       Liberty on the kit's rules with 12% more capacitance at the slow
+       corner. On the first signed-off layout the flow read the 20 worst
+       setup endpoints 0.33 to 0.48 ns more optimistic than sign-off, and
+       0.5 to 0.8 ns of setup margin covered the gap.
+     - serious
+     - The routed stages are extracted with sign-off's extractor and rules
+       and read at its RC corners, estimates are spread the same way, the
+       cells are timed with the platform's Liberty, and the margins are
+       derived from the residual in the specification (Timing closure).
+     - ``scripts/timing_agreement.py`` on the final layout, 2026-12-24
+       timing agreement record
+   * - R19
+     - Data transitions had only the cells' 2.5 ns limit. Repair left
+       drive-1 cells on 84 to 187 fF with transitions up to 2.18 ns at the
+       slow corner.
+     - moderate
+     - The SDC limits data transitions to 0.75 ns in both modes.
+     - sign-off's electrical check of both levels
+   * - R20
+     - The first ECO trial repaired at nominal RC with the router's own
+       extraction and missed setup by 0.52 ns at sign-off's slow corner. Its
+       GDS also lost every via of the updated technology LEF, which the GDS
+       merge took from a path relative to the wrong folder with warnings
+       only.
+     - serious
+     - ECO rounds repair on sign-off's corner parasitics of the updated
+       kit, with only the changed nets estimated. The GDS merge takes LEF
+       paths as absolute and stops on a missing one.
+     - ECO level sign-off, 2026-12-24 ECO record
