@@ -1,16 +1,16 @@
 name,figure,value
 tsq,bench_branch_rate,0.6912
 tsq,bench_issue_rate,1
-tsq,cell_area_um2,664306
+tsq,cell_area_um2,687251
 tsq,core_area_um2,2.34882e+06
 tsq,die_area_um2,2.40151e+06
 tsq,excepted_endpoints,11220
 tsq,exceptions,8
-tsq,hold_slack_ns,0.1003
+tsq,hold_slack_ns,0.08137
 tsq,max_delays_ns,8
 tsq,period_ns,8.474
-tsq,power_mw,21.8274
-tsq,setup_slack_ns,0.371456
-tsq,synth_cells,30727
+tsq,power_mw,21.5675
+tsq,setup_slack_ns,1.13946
+tsq,synth_cells,30590
 tsq,timed_endpoints,23453
-tsq,wire_length_um,3.33455e+06
+tsq,wire_length_um,3.2502e+06
