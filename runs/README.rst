@@ -130,3 +130,14 @@ are ideal. Records of the runs are in the files named in the last column.
      - n/a
      - n/a
      - 2026-12-24-mutants.rst
+   * - re-closure at sign-off's corners, ``3a05413``, whole sign-off
+     - GDS, sign-off PASS
+     - +1.139 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - n/a
+     - 0
+     - 41,000 (687,251)
+     - 55.9%
+     - 2026-12-24-timing-agreement.rst
+
