@@ -242,7 +242,7 @@ test:
 signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
-ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails
+ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
