@@ -140,4 +140,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,000 (687,251)
      - 55.9%
      - 2026-12-24-timing-agreement.rst
-
+   * - ECO at the updated kit, two rounds, whole sign-off
+     - GDS, sign-off PASS
+     - +0.872 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - n/a
+     - 0
+     - 41,000 (687,255), 2 resized
+     - 55.9%
+     - 2026-12-24-eco.rst
