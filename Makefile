@@ -224,10 +224,12 @@ MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v
 signoff: $(GDS) $(ECO_DIR)/tsq_eco.gds
 	@status=0; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final --signoff $(SIGNOFF_OUT) || status=1; \
 	make --no-print-directory check-floorplan || status=1; \
 	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
 		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
 	signoff run signoff/tsq_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(ECO_DIR)/reports --stage 2_eco --signoff $(SIGNOFF_ECO_OUT) || status=1; \
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
 		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
