@@ -15,7 +15,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
 LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC)
-ROUTER_HOOKS := tools/tools.mk tools/extract.tcl tools/routed_repair.tcl
+ROUTER_HOOKS := tools/tools.mk tools/routed_repair.tcl
 ROUTED_REPORT := flow/extract.tcl flow/rc_spef.py flow/report_routed.tcl
 
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v

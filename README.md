@@ -8,46 +8,49 @@ its instruction from a 1,024-instruction program store in two single-port SRAMs,
 decoded 120-bit quad operation per cycle to the SIMD. Shader programs and registers are written
 over AHB-Lite on an asynchronous 50 MHz fabric clock.
 
-![Routed layout of tsq](doc/layout.png)
+![Placement of tsq](doc/layout.png)
 
-The picture shows the routed block: lane SRAMs in the north-west, the context SRAM below them,
-the two program-store banks facing each other across the fetch channel in the east, the select
-logic in the south-west, and the keep-out at the north-east corner.
+The picture shows the final layout with its wires and fill hidden: the lane SRAMs in the
+north-west, the context SRAM below them, the two program-store banks facing each other across
+the fetch channel in the east, the select logic in the south-west and the keep-out at the
+north-east corner. The rulers along the edges mark the pin groups.
 
 ## Targets
 
-The layout of commit `e108a6e` (RTL frozen at `1c24e1d`) passes sign-off: the whole run of
-`signoff run signoff/tsq.toml` ended in **SIGNOFF PASS** (run record
-`runs/2026-12-24-signoff-pass.rst`, figures in `runs/signoff.csv`). The late kit update's ECO is
-prepared but not signed off.
+Both levels pass sign-off: the closed design (`signoff/tsq.toml`) and its ECO at the late kit
+update (`signoff/tsq_eco.toml`). Figures are from RUNREF.
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.371 ns | sign-off slack, both modes |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.100 ns (fast), +0.339 ns (slow) | sign-off slack |
-| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | sign-off slack |
-| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met; port skew 0.084 ns | sign-off sdc, slack, clocks |
-| Select-to-issue latency | <= 5 cycles | 5 cycles (RTL assertion in every bench run) | bench on RTL and netlists |
-| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | sign-off bench, `FIGURE issue_rate` |
-| Branching shader (reported only) | | 0.6912 | sign-off bench, `FIGURE branch_rate` |
-| Starting utilization | 52% | 52.02% at the floorplan, 55.0% routed | outline report, sign-off placement |
-| Static IR drop per rail | <= 3% | 0.06% at 21.8 mW, fed at every TopMetal2 pin | sign-off ir |
-| Hold buffers | < 8% of cell area | 1.80% (1,634 cells) | `make check-hold-buffers` |
-| Standard cells | about 31,000 | 30,727 after synthesis, 39,451 routed | sign-off size, placement |
-| Banned cells of the next kit release | none | 0 in every netlist | `make check-banned-cells` |
-| DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
+| Target | Required | Closed design | ECO, updated kit | Source |
+|---|---|---|---|---|
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.139 ns | +0.872 ns | sign-off slack, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.081 ns fast, +0.296 ns slow | +0.085 ns fast, +0.307 ns slow | sign-off slack |
+| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | sign-off slack |
+| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.110 ns | met, port skew 0.118 ns | sign-off sdc, slack, clocks |
+| Data transitions | <= 0.75 ns | met | met | sign-off electrical |
+| Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
+| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | sign-off bench, `FIGURE issue_rate` |
+| Branching shader (reported only) | | 0.6912 | 0.6912 | sign-off bench, `FIGURE branch_rate` |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.9% routed | 55.9% routed | outline report, sign-off placement |
+| Die area, outline frozen with the RTL | 2,401,400 to 2,401,600 um2 | 2,401,513 um2 | 2,401,513 um2 | sign-off goals |
+| Static IR drop per rail | <= 3% | 0.054% at 21.57 mW | 0.057% at 21.79 mW | sign-off ir, fed at every TopMetal2 pin |
+| Hold buffers | < 8% of cell area | 0.88% (809 cells) | 0.88% | `make check-hold-buffers` |
+| Standard cells | about 31,000 | 30,590 after synthesis, 41,000 routed | 41,000 | sign-off size, placement |
+| Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
+| ECO changes | < 10% of instances | | 2 resized (0.005%) | `make eco-report` |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
 
 ## Status
 
-Closed: specification, reference model, RTL (frozen at `1c24e1d`), testbench (11 runs on RTL,
-synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants, protocol models,
-synthesis, scan (nine chains, flushed by `make check-scan`), floorplan, grid, clock trees,
-routing, GDS, hand-off views (`make handoff`) and the whole sign-off.
+Closed: specification, reference model, RTL (frozen at `1c24e1d`), testbench (12 runs on RTL,
+synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants (30 of 30 drawn
+and 18 of 20 control mutants caught), protocol models, synthesis, scan (nine chains, flushed by
+`make check-scan`), floorplan, grid, clock trees, routing, GDS, flow timing that agrees with
+sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit, and the whole
+sign-off of both levels. `signoff/pending` is empty.
 
-Open: the ECO for the late kit update (`eco/`, `signoff/tsq_eco.toml`) has run once on a copy of
-the routed database but misses setup at sign-off's slow corner; the IR figure uses sign-off's
-default feed, not the chip's bumps; four control mutants survive (run record above).
-`signoff/pending` is empty.
+Open: the IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps;
+two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
+`runs/2026-12-24-mutants.rst` explains; the SRAMs are black boxes to DRC and LVS.
 
 ## Use
 
@@ -56,10 +59,11 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks and the floorplan and scan check |
+| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks, the floorplan and scan check, and the kit update's check with the failing cases of it and of the ECO change report |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
-| `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views of both levels |
+| `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
+| `make signoff` | both levels from an empty `build/`, their whole sign-off and the project's own checks on each |
 | `make vectors` | the testbench's vector files, from the reference model |
 | `make bench` | every bench run in Verilator and in the four-state simulator |
 | `make model` | the Murphi models of the response accounting and the pipeline |
