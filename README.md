@@ -18,7 +18,8 @@ north-east corner. The rulers along the edges mark the pin groups.
 ## Targets
 
 Both levels pass sign-off: the closed design (`signoff/tsq.toml`) and its ECO at the late kit
-update (`signoff/tsq_eco.toml`). Figures are from RUNREF.
+update (`signoff/tsq_eco.toml`). Figures are from the whole sign-off runs of the layout built at commit
+`3a05413` (`runs/2026-12-24-timing-agreement.rst`, `runs/2026-12-24-eco.rst`).
 
 | Target | Required | Closed design | ECO, updated kit | Source |
 |---|---|---|---|---|
