@@ -1,32 +1,42 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set flow_dir $::env(FLOW_DIR)
-set handoff $::env(HANDOFF)
-set corner $::env(CORNER)
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set views $::env(VIEWS)
+set corner $::env(CORNER)
 
 # one corner alone in this session
+# With several corners loaded, the fast view takes the slow clock-to-output. The SRAMs are
+# characterized at -55 C for the fast corner, the cells at -40 C.
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty $::env(CELL_LIBERTY)/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
 }
-read_db $flow_dir/6_final.odb
+read_db $::env(LEVEL_DB)
 
+# extracted wires of the corner, ahead of the constraints, so that the port delays take their
+# reference pins from the extracted clock tree
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/tsq_view.sdc
-source $::env(EXTRACT_HOOK)
-write_timing_model -library_name tsq_$corner -cell_name tsq $handoff/tsq_$corner.lib
 
-# corner-free views, once
-if {$corner eq "typ"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $handoff/tsq.spef
-    write_abstract_lef -bloat_occupied_layers $handoff/tsq.lef
-    set ::timing_view 0
-    read_sdc constraints/tsq_func.sdc
-    write_sdc $handoff/tsq_func.sdc
-    read_sdc constraints/tsq_shift.sdc
-    write_sdc $handoff/tsq_shift.sdc
+switch $::env(VIEW) {
+    model {
+        read_sdc constraints/tsq_view.sdc
+        write_timing_model -library_name tsq_$corner -cell_name tsq $views/tsq_$corner.lib
+    }
+    func - shift {
+        read_sdc constraints/tsq_$::env(VIEW).sdc
+        write_sdc -digits 4 $views/tsq_$::env(VIEW).sdc
+    }
+    abstract {
+        # Obstructions follow the metal within 160 um of the boundary, which takes in the
+        # keep-out corner, so the chip can route over it on Metal4 and above. Further in, each
+        # busy layer is closed.
+        set ::abstract_edge 160
+        set ::abstract_file $views/tsq.lef
+        source $::env(ABSTRACT_HOOK)
+    }
+    default {
+        error "unknown view $::env(VIEW)"
+    }
 }
