@@ -120,3 +120,16 @@ reason = "status snapshot held on the core side while its request toggle is in f
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave tells transfers from IDLE and BUSY by HTRANS[1] alone and handles NONSEQ and SEQ alike, so HTRANS[0] is never read"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/tsq/tsq.lef"
+built = "build/handoff/tsq/tsq.lef"
+
+[[rebuilt]]
+committed = "views/tsq/tsq_*.sdc"
+built = "build/handoff/tsq/tsq_*.sdc"
+
+[[rebuilt]]
+committed = "views/tsq/tsq_*.lib"
+built = "build/handoff/tsq/tsq_*.lib"
