@@ -651,9 +651,10 @@ Where the model is right, three effects still part the two. The checks are
 looked up at zero slew, which is a point of their tables, but an output's load
 falls between the load points of its arcs, and the delay is not quite linear
 in the load: interpolation moved the model's arcs by up to 4 ps at the slow
-corner, later for the late arcs and earlier for the early ones. Each input's checks are taken while the other inputs carry the
-largest slew of the tables (2.5 ns), so where input paths meet in one gate, as
-in the AHB slave's decode, the slower slew lengthens the path. The model's
+corner, later for the late arcs and earlier for the early ones. Each input's
+checks are taken while the other inputs carry the largest slew of the tables
+(2.5 ns), so where input paths meet in one gate, as in the AHB slave's decode,
+the slower slew lengthens the path. The model's
 setup on those inputs lay up to 13 ps above STA. Both effects are on the safe
 side. The model's five decimals add 0.01 ps. Together these make 17 ps, and
 20 ps leaves a little over that while staying under a tenth of the 0.25 ns
@@ -661,6 +662,63 @@ setup uncertainty of ``core_clk``, so a model within it takes almost nothing
 from the integrating level's margin. The figures are the largest of the
 hand-off checks on the layout of ``e108a6e`` and on both levels as handed over
 (run record "Hand-off views of both levels").
+
+Timing closure
+--------------
+
+Sign-off times the routed block with the kit's nominal extraction rules, and
+spreads them to its RC corners by scaling all wire capacitance by 1.12 at the
+slow corner and by 0.88 at the fast one. Cells are timed with the flow
+platform's Liberty. The flow reads the same views at every stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Wire model
+   * - placement, clock tree, global route
+     - the platform's fitted per-layer values, capacitance scaled by 1.12 at
+       the slow corner and 0.88 at the fast one
+   * - routed stages and the ECO (reports)
+     - the kit's nominal rules with the cut resistances of the technology
+       LEF, written as one SPEF and read at each corner with its
+       capacitance unit scaled as above
+   * - repair on the routed database
+     - the router's own extraction with the slow corner's rules and the
+       technology LEF's resistance, at both corners
+
+The routed reports are held to sign-off on the 20 worst setup endpoints at the
+slow corner and the 20 worst hold endpoints at the fast one, within 0.05 ns
+(``scripts/timing_agreement.py``). The router's own extraction, which repair
+uses, reads optimistic. On the layout of the first signed-off run it gave the
+20 worst setup endpoints 0.05 ns more slack than sign-off on average and up to
+0.09 ns more, and the hold endpoints up to 0.03 ns more. The repair margins are
+that residual plus a guard band equal to the agreement tolerance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Repair
+     - Margin
+     - Derivation
+   * - setup after the tree, at global route and on the routed database
+     - 0.15 ns
+     - 0.10 ns residual, rounded up, plus 0.05 ns
+   * - hold at every stage
+     - 0.05 ns
+     - 0.03 ns residual plus 0.02 ns
+   * - ECO rounds, setup and hold
+     - 0.05 ns
+     - the reports' own extraction, so only the guard band
+
+Data transitions are limited to 0.75 ns, about 9% of the core period, in
+both modes (``set_max_transition -data_path``). The cells' own limit of
+2.5 ns let repair leave drive-1 cells on 84 to 187 fF with transitions over
+1 ns at the slow corner, where their delay depends steeply on the wire
+load. Clock pins are held to sign-off's own clock slew limit, so the SDC sets
+no clock transition limit.
 
 RTL freeze
 ----------
