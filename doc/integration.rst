@@ -1,31 +1,78 @@
 Integration notes
 =================
 
-The block ``tsq`` is delivered as a hard macro with its GDS, LEF abstract,
-Liberty timing views for the slow, typical and fast corners, the final
-netlist, extracted parasitics and the constraints of both modes. ``make
-handoff`` writes them into ``build/handoff``.
+The block ``tsq`` is delivered as a hard macro in two versions of one layout:
+the closed design, and its ECO at the updated kit, which bans four cells and
+raises the capacitance of Metal1 to Metal5 by 10%. Both have the same outline,
+pins, SRAM places and logic. ``make handoff`` writes the views of each into
+its own folder (`Views`_).
+
+Pin map
+-------
+
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the
+north and south edges. Coordinates count from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Edge
+     - Ports
+     - Span
+   * - west
+     - ``vtx_*``, ``frag_*``
+     - along the edge
+   * - east
+     - ``issue_*``
+     - y = 562 to 722 um, between the program-store banks and below the
+       keep-out
+   * - south
+     - ``tex_*``, ``cmp_*``, ``core_clk``, ``core_rst_n``
+     - along the edge
+   * - north
+     - ``scan_*``, ``test_mode``
+     - x = 20 to 928 um
+   * - north
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``
+     - x = 948 to 1,717 um
 
 Supplies and grid
 -----------------
 
 The block has one supply, ``VDD`` and ``VSS``, with its pins on TopMetal2 as
-horizontal straps at a 100 um pitch. The SRAMs' ``VDDARRAY!`` is joined to
-``VDD`` inside the block. The chip's grid connects to the TopMetal2 straps from
-above. The block's own static drop takes part of the chip's drop budget, since
-the drops of the levels add: the block is closed to 3% at its pins.
+horizontal straps of 5 um at a 100 um pitch. Below them run TopMetal1 straps
+at the same pitch, Metal1 rails along the rows, and Metal5 straps of 2 um at a
+20 um pitch over the SRAMs, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+are joined to ``VDD`` and ``VSS`` inside the block. The chip's grid must
+connect to every TopMetal2 strap along its length from above.
+
+The static drop of 0.054% (0.65 mV at 21.6 mW on the workload, 0.057% for the
+ECO) assumes a feed at every TopMetal2 pin, which is sign-off's default. It
+leaves out the chip's own grid and bumps, so it is a lower bound. The drops of
+the levels add, and the block is closed to 3% at its pins.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (118 MHz) and ``fab_clk`` (50 MHz) are independent. Each must run
 whenever its reset is asserted or released, because both resets are taken by
-the clocks. ``core_rst_n`` may be asserted and released at any time; it must
-stay low for at least eight ``core_clk`` cycles. ``fab_rst_n`` is the AHB
-reset, released on a ``fab_clk`` edge, and must stay low for at least four
-``fab_clk`` cycles. The SIMD and the texture path must be reset by the same
-``core_rst_n``, so that no response to an operation issued before a core reset
-arrives after it.
+the clocks. The mean clock arrival at the registers, from which the port
+budgets count, is 2.07 ns for ``core_clk`` and 0.82 ns for ``fab_clk`` at the
+slow corner, and 0.84 and 0.34 ns at the fast one (sign-off of the closed
+design; the ECO's is up to 0.07 ns later). The SRAM clock pins hang on a
+branch of their own, one buffer beside each SRAM driven by a trunk buffer off
+the root of ``core_clk``, so that they are clocked 1.23 to 1.31 ns before the
+registers at the slow corner and 0.46 to 0.53 ns at the fast one (clock tree
+stage report, on placement estimates). This holds the SRAMs' long input hold and shortens the program-store
+read. The chip must time the block with propagated clocks, since its timing
+models count from the clock ports.
+
+``core_rst_n`` may be asserted and released at any time; it must stay low for
+at least eight ``core_clk`` cycles. ``fab_rst_n`` is the AHB reset, released on
+a ``fab_clk`` edge, and must stay low for at least four ``fab_clk`` cycles. The
+SIMD and the texture path must be reset by the same ``core_rst_n``, so that no
+response to an operation issued before a core reset arrives after it.
 
 Interfaces
 ----------
@@ -56,9 +103,21 @@ Test
 
 Scan is full and muxed-D in nine chains: ``scan_in[7:0]`` to
 ``scan_out[7:0]`` on ``core_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on
-``fab_clk``. In shift mode ``scan_en`` and ``test_mode`` are high and both
+``fab_clk``. The core chains hold 656 or 657 registers each and the fabric
+chain 150, stitched by placement. In shift mode ``scan_en`` and ``test_mode`` are high and both
 clocks run at 25 MHz. ``test_mode`` hands ``core_rst_n`` straight to the core
 registers. The SRAMs' built-in self-test inputs are tied off.
+
+ECO at the updated kit
+----------------------
+
+The ECO keeps the closed design's outline, pins, SRAM places, grid and logic,
+and differs in two resized buffers on one data net (``input15546`` and
+``load_slew15818``, ``sg13g2_buf_1`` to ``sg13g2_buf_2``) and their wires. Its
+views are timed with the updated kit's Liberty and wire capacitance. Setup
+slack at the slow corner falls from +1.139 to +0.872 ns and the mean clock
+arrival at the registers rises by up to 0.07 ns, so a chip that moves to the
+updated kit must take the ECO's views as a whole.
 
 Views
 -----
@@ -115,12 +174,12 @@ to the load of the net outside, which reads the arc right, and another timer
 must do the same. The arcs count from the clock ports and the models carry the
 clock tree's latency, so the chip must time the block with propagated clocks.
 
-The setup arc of ``core_rst_n`` is wrong and must not be used. The block
-bounds that input by a maximum delay that ignores the clock latency, but the
-model times it as a clocked input, which makes it 2.10 ns too optimistic at
-the slow corner (hand-off check of the closed design, run record "Hand-off
-views of both levels"). Since ``core_rst_n`` may change at any time, the chip
-need not time it against ``core_clk``.
+The models carry no arc for ``core_rst_n``. The block bounds that input inside
+by a maximum delay of 8 ns that ignores the clock latency, which a model can
+only express as a setup arc against the clock, and that arc read 2.10 ns too
+optimistic at the slow corner. The reset is asynchronous, so the view
+constraints leave it untimed and the chip need not time it against
+``core_clk``.
 
 **Constraints.** The constraints of each mode are read with the typical
 corner's parasitics and the clock tree built, and written out again. Every

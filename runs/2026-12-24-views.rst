@@ -250,3 +250,18 @@ What failed or was not checked
 * Metal density on every level, since the layout has no fill.
 * The abstract's cut layers, and whether a chip can route to it: no chip has.
 * The models' clock-pin arcs, pin capacitances and limits.
+
+Core reset arc
+--------------
+
+The view constraints (``constraints/tsq_view.sdc``) then left ``core_rst_n``
+untimed, since it is asynchronous and the block bounds it inside. The models
+of both levels were written again (``make handoff handoff-views``), carry no
+arc for it, and the check passes at every corner of both levels with 1,560
+compared arcs each::
+
+    tsq_eco fast:
+      setup   428 arcs, model - STA mean +0.0002 ns, largest +0.0078 ns (ahb_hsize[2] rise against fab_clk), 0 over
+    timing model: PASS
+    hand-off views of both levels pass
+
