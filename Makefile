@@ -223,6 +223,8 @@ MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v
 	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v
 signoff: $(GDS) $(ECO_DIR)/tsq_eco.gds
 	@status=0; \
+	make --no-print-directory eco-report > /dev/null || status=1; \
+	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final --signoff $(SIGNOFF_OUT) || status=1; \
 	make --no-print-directory check-floorplan || status=1; \
@@ -233,7 +235,7 @@ signoff: $(GDS) $(ECO_DIR)/tsq_eco.gds
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
 		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
-	make --no-print-directory eco-report || status=1; \
+	cat $(ECO_DIR)/change_report.txt; \
 	if [ $$status -eq 0 ]; then echo "both levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
 
