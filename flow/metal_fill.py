@@ -92,7 +92,7 @@ def nofill_of(layout, top, layer):
 
 
 def fill(layout, region, patterns):
-    # fill_region places cell instances, so it works in a scratch layout and the boxes are copied
+    # fill_region places arrays of a cell, which a scratch layout takes and flattens to single boxes
     scratch = db.Layout()
     scratch.dbu = layout.dbu
     host = scratch.create_cell("host")
@@ -111,13 +111,12 @@ def fill(layout, region, patterns):
         margin = db.Vector(round(space / layout.dbu), round(space / layout.dbu))
         host.fill_region(remaining, cell.cell_index(), footprint, db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
                          None, parts, margin, untouched)
-        # fill_region places arrays, so the host is flattened to get single boxes
         host.flatten(True)
         placed = db.Region(host.shapes(scratch.layer(0, 0)))
         host.shapes(scratch.layer(0, 0)).clear()
 
-        # Each polygon gets its own origin, so boxes of neighbouring polygons can come closer than
-        # the fill space: one box of each such pair is dropped.
+        # Each polygon gets its own origin, and boxes of neighbouring polygons can come closer than
+        # the fill space. One box of each such pair is dropped.
         close = placed.space_check(round(space / layout.dbu)).second_edges()
         boxes += placed - placed.interacting(close)
         remaining = (parts + untouched).merged()
