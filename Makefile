@@ -179,6 +179,9 @@ include flow/handoff.mk
 # the ECO at the updated kit, on the final database
 include eco/eco.mk
 
+# metal and active fill of each level's GDS, beside the signed-off GDS
+include flow/fill.mk
+
 # checks on the flow through global placement
 # A constraint that matches nothing only warns while the constraints are read, so those warnings fail here.
 flow-checks: $(SCAN)

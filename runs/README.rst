@@ -160,3 +160,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - n/a
      - n/a
      - 2026-12-24-views.rst
+   * - fill of the main level, ``bf71823``
+     - filled GDS, density and DRC PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-24-fill.rst
