@@ -63,3 +63,24 @@ each level), and the ECO again resized the same two buffers.
      - clean (drc 2,329 s, lvs 1,134 s)
 
 ``make handoff`` in the same checkout then found every view up to date.
+
+Release runs
+------------
+
+In the same checkout, ``signoff run --release`` ran once for each level, each
+with its own ``--out``. A release of over 10,000 cells leaves out the kit's
+extra DRC rules, which the whole runs above had included::
+
+    signoff run signoff/tsq.toml --release --out build/signoff/release_tsq -j 12      (07:23 to 07:46)
+    PASS  drc          3 of 3 items passed, 982 s
+    PASS  lvs          12 of 12 items passed, 977 s
+    SIGNOFF PASS tsq: 31 passed; not applicable: frozen, levels, faults
+
+    signoff run signoff/tsq_eco.toml --release --out build/signoff/release_tsq_eco -j 12   (07:47 to 08:01)
+    PASS  drc          3 of 3 items passed, 873 s
+    PASS  lvs          12 of 12 items passed, 872 s
+    SIGNOFF PASS tsq_eco: 32 passed; not applicable: levels, faults
+
+Both levels pass the release bars, so commit ``b28a748`` is declared release
+1.0 (``doc/release-1.0.rst``). The metal fill (``make fill``) came after that
+commit and is not part of the release.

@@ -170,3 +170,14 @@ are ideal. Records of the runs are in the files named in the last column.
      - n/a
      - n/a
      - 2026-12-24-fill.rst
+   * - clean rebuild and release runs, ``b28a748``
+     - both levels, whole sign-off and release PASS
+     - +1.139, +0.872 (sign-off)
+     - 0
+     - +0.081, +0.085 (sign-off)
+     - n/a
+     - 0
+     - 41,000 (687,251)
+     - 55.9%
+     - 2026-12-24-release.rst
+

@@ -15,6 +15,11 @@ north-west, the context SRAM below them, the two program-store banks facing each
 the fetch channel in the east, the select logic in the south-west and the keep-out at the
 north-east corner. The rulers along the edges mark the pin groups.
 
+## Release
+
+Release 1.0 is commit `b28a748`. A clean checkout of it passed `make signoff`, `make handoff` and
+`signoff run --release` at both levels (`doc/release-1.0.rst`, `runs/2026-12-24-release.rst`).
+
 ## Targets
 
 Both levels pass sign-off: the closed design (`signoff/tsq.toml`) and its ECO at the late kit
