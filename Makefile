@@ -29,6 +29,7 @@ GLOBAL_ROUTE := $(FLOW_DIR)/5_1_global_route.odb
 ROUTE := $(FLOW_DIR)/5_2_route.odb
 ROUTE_ECO := $(FLOW_DIR)/5_3_route_eco.odb
 FINAL := $(FLOW_DIR)/6_final.odb
+MERGED := $(FLOW_DIR)/6_1_merged.gds
 GDS := $(FLOW_DIR)/6_final.gds
 
 .PHONY: all synth floorplan global-place scan place cts global-route route route-eco final gds pictures handoff signoff \
@@ -145,8 +146,9 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(if $(wildcard $(PLATFORM)/lef/$(macro).lef),$(PLATFORM)/lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
+# cells merged into the routed layout, then filled (flow/fill.mk)
 gds: $(GDS)
-$(GDS): $(call hashed,$(FINAL) flow/gds_merge.py)
+$(MERGED): $(call hashed,$(FINAL) flow/gds_merge.py)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
 		$(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(FLOW_DIR)/6_final_gds.log 2>&1; \
 		status=$$?; tail -1 $(FLOW_DIR)/6_final_gds.log; [ $$status -eq 0 ] || exit 1
@@ -179,7 +181,7 @@ include flow/handoff.mk
 # the ECO at the updated kit, on the final database
 include eco/eco.mk
 
-# metal and active fill of each level's GDS, beside the signed-off GDS
+# metal and active fill of each level's GDS
 include flow/fill.mk
 
 # checks on the flow through global placement

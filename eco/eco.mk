@@ -72,8 +72,9 @@ $(ECO_DIR)/tsq_eco.odb: $(ECO_DIR)/2_eco.odb
 	for corner in slow fast; do cp $(ECO_DIR)/2_eco_$$corner.spef $(ECO_DIR)/tsq_eco_$$corner.spef; done
 	cp $(ECO_DIR)/2_eco.odb $@
 
+# merged here and filled by flow/fill.mk, after the ECO
 eco-gds: $(ECO_DIR)/tsq_eco.gds
-$(ECO_DIR)/tsq_eco.gds: $(call hashed,$(ECO_DIR)/tsq_eco.odb flow/gds_merge.py)
+$(ECO_DIR)/tsq_eco_merged.gds: $(call hashed,$(ECO_DIR)/tsq_eco.odb flow/gds_merge.py)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
 		--map $(ECO_PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(ECO_DIR)/gds.log 2>&1; \

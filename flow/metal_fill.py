@@ -10,21 +10,41 @@ import klayout.db as db
 FILL = 22
 NOFILL = 23
 
+# Fill sizes and spaces are those of the SG13G2 Layout Rules, sections Activ:filler,
+# Metal(n=1-5):filler, TopMetal1:filler and TopMetal2:filler. The kit's rule table gives a larger
+# smallest width and space for metal fill (2.0 and 0.6 um), and the document's values are used.
+METAL_WIDTH = (1.0, 5.0)         # MFil.a1, MFil.a2
+METAL_SPACE = 0.42               # MFil.b, and MFil.c to drawn metal
+METAL_TRANS = 1.0                # MFil.d
+ACTIV_WIDTH = (1.0, 5.0)         # AFil.a1, AFil.a
+ACTIV_SPACE = 0.42               # AFil.b
+TOP_WIDTH = (5.0, 10.0)          # TM1Fil.a, TM1Fil.a1 and the same for TopMetal2
+TOP_SPACE = 3.0                  # TM1Fil.b, TM1Fil.c
+TOP_TRANS = 4.9                  # TM1Fil.d
+
 # fill shapes as (width, height, space between fill shapes), largest first, each layer's long side
 # along its routing direction
-HORIZONTAL = [(5.0, 2.0, 0.6), (2.0, 5.0, 0.6), (2.0, 2.0, 0.6)]
-VERTICAL = [(2.0, 5.0, 0.6), (5.0, 2.0, 0.6), (2.0, 2.0, 0.6)]
-ACTIV_PATTERNS = [(5.0, 5.0, 1.0), (5.0, 2.0, 1.0), (2.0, 5.0, 1.0), (2.0, 2.0, 1.0)]
+HORIZONTAL = [(5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (1.0, 1.0)]
+VERTICAL = [(2.0, 5.0), (5.0, 2.0), (2.0, 2.0), (1.0, 5.0), (5.0, 1.0), (1.0, 1.0)]
+ACTIV_PATTERNS = [(5.0, 5.0, ACTIV_SPACE), (5.0, 2.0, ACTIV_SPACE), (2.0, 5.0, ACTIV_SPACE), (2.0, 2.0, ACTIV_SPACE),
+                  (1.0, 2.0, ACTIV_SPACE), (2.0, 1.0, ACTIV_SPACE), (1.0, 1.0, ACTIV_SPACE)]
+TOP_HORIZONTAL = [(10.0, 5.0, TOP_SPACE), (5.0, 10.0, TOP_SPACE), (5.0, 5.0, TOP_SPACE)]
+TOP_VERTICAL = [(5.0, 10.0, TOP_SPACE), (10.0, 5.0, TOP_SPACE), (5.0, 5.0, TOP_SPACE)]
+
+
+def spaced(patterns):
+    return [(width, height, METAL_SPACE) for width, height in patterns]
+
 
 # name, GDS layer, space to drawn shapes of the layer, to TRANS and to the die edge, patterns
 METALS = [
-    ("Metal1", 8, 0.42, 1.0, 1.0, HORIZONTAL),
-    ("Metal2", 10, 0.42, 1.0, 1.0, VERTICAL),
-    ("Metal3", 30, 0.42, 1.0, 1.0, HORIZONTAL),
-    ("Metal4", 50, 0.42, 1.0, 1.0, VERTICAL),
-    ("Metal5", 67, 0.42, 1.0, 1.0, HORIZONTAL),
-    ("TopMetal1", 126, 3.1, 4.9, 3.0, [(5.0, 10.0, 3.05), (10.0, 5.0, 3.05), (5.0, 5.0, 3.05)]),
-    ("TopMetal2", 134, 3.1, 4.9, 3.0, [(10.0, 5.0, 3.05), (5.0, 10.0, 3.05), (5.0, 5.0, 3.05)]),
+    ("Metal1", 8, METAL_SPACE, METAL_TRANS, 1.0, spaced(HORIZONTAL)),
+    ("Metal2", 10, METAL_SPACE, METAL_TRANS, 1.0, spaced(VERTICAL)),
+    ("Metal3", 30, METAL_SPACE, METAL_TRANS, 1.0, spaced(HORIZONTAL)),
+    ("Metal4", 50, METAL_SPACE, METAL_TRANS, 1.0, spaced(VERTICAL)),
+    ("Metal5", 67, METAL_SPACE, METAL_TRANS, 1.0, spaced(HORIZONTAL)),
+    ("TopMetal1", 126, TOP_SPACE, TOP_TRANS, 3.0, TOP_VERTICAL),
+    ("TopMetal2", 134, TOP_SPACE, TOP_TRANS, 3.0, TOP_HORIZONTAL),
 ]
 
 # layers that Activ fill keeps clear of, with their spaces

@@ -215,6 +215,27 @@ def def_geometry(path, lefs, layers):
     return metal, blocked, placement
 
 
+GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+FILL_DATATYPE = 22
+
+
+def fill_shapes(path, top_name, layers):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    if top is None or layout.dbu != 0.001:
+        raise CheckError(f"{path}: no cell {top_name} at a 1 nm grid")
+    fill = {}
+    for layer in layers:
+        if layer not in GDS_LAYERS:
+            raise CheckError(f"no GDS layer known for {layer}")
+        index = layout.find_layer(GDS_LAYERS[layer], FILL_DATATYPE)
+        fill[layer] = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
+    if not any(not region.is_empty() for region in fill.values()):
+        raise CheckError(f"{path}: no fill on any routing layer")
+    return layout, fill
+
+
 def where(region, units=1000):
     shape = next(iter(region.each()), None)
     if shape is None:
@@ -231,6 +252,7 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[], help="LEF of the cells and macros in the DEF")
     parser.add_argument("--reach", type=float, default=5.0,
                         help="um from the layout's metal that an obstruction inside a placement blockage may reach")
+    parser.add_argument("--gds", help="the block's filled GDS, whose fill must lie under the obstructions")
     args = parser.parse_args()
     args.reach = round(args.reach * 1000)
 
@@ -307,6 +329,17 @@ def main():
         print(f"  {layer:9} metal {metal[layer].count():7} polygons, obstructed "
               f"{obstructed[layer].area() / die.area() * 100:5.1f}% of the die, "
               f"{inside.area() / max(placement.area(), 1) * 100:5.1f}% of the placement blockages")
+
+    # fill of the delivered GDS, which the chip's wires must not meet
+    if args.gds:
+        # the regions read from the layout while it is held
+        layout, fill = fill_shapes(args.gds, abstract["name"], layers)
+        for layer in layers:
+            open_fill = fill[layer] - obstructed[layer]
+            if not open_fill.is_empty():
+                failures.append(f"{layer}: {fill[layer].interacting(open_fill).count()} fill shapes outside the "
+                                f"obstructions{where(open_fill)}")
+        print(f"fill: {sum(region.count() for region in fill.values())} shapes on the routing layers")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -2,9 +2,7 @@ include = "signoff/tsq.limits.toml"
 design = "design.json"
 patience = 3
 
-# Metal density stays off: the GDS is signed off without metal fill, and the kit's density rules
-# fail on Activ and on every metal layer (runs/2026-12-24-views.rst). make fill passes them on a
-# copy of the GDS (runs/2026-12-24-fill.rst), which is not yet the signed-off one.
+# the delivered GDS, merged and filled
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"

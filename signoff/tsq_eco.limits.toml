@@ -23,6 +23,9 @@ ir_drop_pct = 3                  # static drop on each rail
 top_layer = "Metal5"             # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"   # grid on Metal5, TopMetal1 and TopMetal2
 
+[decks]
+density = true                   # the kit's density rules on the delivered, filled GDS
+
 [timing]
 max_delay_ns = 8.0               # longest bound on a clock crossing or asynchronous reset input
 
