@@ -98,6 +98,16 @@ monitor. The block has no cells there and no wires below Metal4. The chip may
 route the monitor's sense wiring there on Metal4 and above, where the block's
 grid leaves room.
 
+The block's fill stays out of the keep-out on every layer, Metal4 and above
+included, so that the monitor's wiring meets no floating metal of the block's
+and can take any free track. The chip must fill the keep-out itself once the
+monitor is placed and routed: Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2, to the SG13G2 Layout Rules (sections Activ:filler,
+Metal(n=1-5):filler, TopMetal1:filler and TopMetal2:filler). The keep-out is
+150 x 150 um of any 800 x 800 um density window, so even left empty it lowers
+a window's coverage by at most 3.5 points. The block's fill check fails on any
+fill shape in the keep-out, and on any shape of the block below Metal4 there.
+
 Test
 ----
 
@@ -118,6 +128,11 @@ views are timed with the updated kit's Liberty and wire capacitance. Setup
 slack at the slow corner falls from +1.139 to +0.872 ns and the mean clock
 arrival at the registers rises by up to 0.07 ns, so a chip that moves to the
 updated kit must take the ECO's views as a whole.
+
+The ECO level's GDS is merged and filled again after the ECO, with the same
+fill rules, so its fill differs from the closed design's near the two changed
+nets. The instance-change report counts standard-cell instances only and
+leaves the fill out.
 
 Views
 -----
@@ -188,13 +203,16 @@ other file. Both modes of both levels read in OpenSTA, from the netlist and
 the typical Liberty, without a warning. The reasons for their exceptions
 stand beside them in the block's own constraints.
 
-**Abstract.** Within 160 um of the block's edge the obstructions follow the
-block's metal, merged where shapes lie close. That band takes in the keep-out
-(150 um of core plus the core margins of 9.6 and 7.56 um), so the chip can
-route over the keep-out on Metal4 and above where the grid leaves room, and
-can reach every pin. Further in, each layer that the block fills is closed.
-The pins lie under the obstructions of their own layer, as the abstract is
-written. No chip has routed to it yet.
+**Abstract.** The abstract is written with obstructions that follow the
+block's metal within 160 um of its edge, a band that takes in the keep-out
+(150 um of core plus the core margins of 9.6 and 7.56 um), and that close each
+busy layer further in. Fill then takes every free track of the block, so each
+routing layer is closed across the die as well, less the keep-out, a 1 um band
+at the die's edge and 0.42 um round each pin of that layer, which the fill
+also keeps clear. The chip can thus route over the keep-out on Metal4 and
+above where the grid leaves room, and reach every pin from the block's edge.
+The pins lie under the obstructions of their own layer where the written
+abstract put them there. No chip has routed to it yet.
 
 **Parasitics.** The SPEF files are the extraction that sign-off times. They
 come from the level's nominal rules, with the capacitance unit scaled by 1.12
@@ -221,10 +239,13 @@ compared with the final DEF, read with the cells' and SRAMs' LEF geometry:
 * every metal shape on a routing layer lies inside an obstruction or a pin of
   its layer,
 * inside each placement blockage, no obstruction reaches farther than 5 um
-  from the layout's own metal or routing blockage on its layer.
+  from the layout's own metal or routing blockage on its layer,
+* every fill shape of the delivered GDS on a routing layer lies inside an
+  obstruction of its layer.
 
 Cut layers are not compared. ``make handoff-check-fails`` shows that a copy of
-the abstract with one pin moved by 10 um, a copy of the slow model with one
+the abstract with one pin moved by 10 um, the abstract as written before it
+was closed over the fill, a copy of the slow model with one
 setup arc raised by 0.1 ns and a functional SDC that sources the sign-off
 helper are each refused with that finding. The hand-off of a level can be
 built from a copy of an earlier run by pointing ``HANDOFF_MAIN_IN`` or
