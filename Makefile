@@ -181,8 +181,9 @@ include flow/handoff.mk
 # the ECO at the updated kit, on the final database
 include eco/eco.mk
 
-# metal and active fill of each level's GDS
+# metal and active fill of each level's GDS, and its effect on timing
 include flow/fill.mk
+include flow/fill_timing.mk
 
 # checks on the flow through global placement
 # A constraint that matches nothing only warns while the constraints are read, so those warnings fail here.

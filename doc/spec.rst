@@ -720,6 +720,16 @@ both modes (``set_max_transition -data_path``). The cells' own limit of
 load. Clock pins are held to sign-off's own clock slew limit, so the SDC sets
 no clock transition limit.
 
+The margins do not cover metal fill. Fill is added to the GDS after routing,
+and the extraction that the flow and sign-off time reads the DEF, which holds
+none. With the fill of each level tied to ground, an upper bound, the largest
+setup loss at the slow corner is 0.504 ns on the closed design and 0.540 ns on
+the ECO, and the largest hold loss at the fast corner 0.046 and 0.050 ns
+(timing with fill record, 2026-12-24). The setup loss is over three times its
+margin, so fill must enter the database ahead of the routed repair before the
+repair and sign-off can count it. Until then worst setup slack with the bound
+is +0.983 ns (closed design) and +0.667 ns (ECO).
+
 RTL freeze
 ----------
 
