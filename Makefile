@@ -9,6 +9,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 include flow/config.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

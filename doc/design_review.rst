@@ -180,3 +180,23 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        kit, with only the changed nets estimated. The GDS merge takes LEF
        paths as absolute and stops on a missing one.
      - ECO level sign-off, 2026-12-24 ECO record
+   * - R21
+     - Release 1.0 delivered a GDS with filler cells and no metal or active
+       fill. The kit's density rules, run once on it, failed on Activ,
+       Metal1 to Metal5, TopMetal1 and TopMetal2 (Metal5 at 12.7% against
+       35%), so chip integration would have had to fill the block and time
+       it again.
+     - serious
+     - Fill is the last stage of each level's GDS, with sizes and spaces from
+       the kit's layout rules and a check that keeps it out of the keep-out.
+       Both configurations run the density rules.
+     - sign-off drc of both levels with density on, 2026-12-24 fill in the
+       flow record
+   * - R22
+     - Fill adds capacitance that no slack figure counts. Tied to ground as a
+       bound, it costs up to 0.504 ns of setup at the slow corner on the
+       closed design and 0.540 ns on the ECO, over the 0.15 ns setup margin.
+     - serious
+     - None yet. Fill must enter the database ahead of the routed repair, so
+       that the repair and sign-off count it. Listed as pending.
+     - ``make fill-timing``, 2026-12-24 timing with fill record

@@ -92,8 +92,9 @@ its registers as the gate acts with ``scan_en`` low, passed in 44 s for all 64
 slots with the scoreboard's inputs free. It asserts both facts above and
 restates the next-state expressions of the RTL rather than deriving them
 again. The same copy with ``release_slot`` taken out of the enable failed at
-step 3. The copy and its script stay under ``build/mut/proof`` and are not in
-the repository. The check's own proof left both mutants undecided.
+step 3. That copy and its script were not kept. The proof is now committed as
+``make proof-clock-gates``, built from the unmodified RTL, and passes for
+every slot (clock-gate proof record, 2026-12-24). The check's own proof left both mutants undecided.
 
 No bench assertion was added for them. Sign-off's rules for the bench (its
 help on the function checks, under bench) keep it from reaching inside
