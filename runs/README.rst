@@ -180,4 +180,43 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,000 (687,251)
      - 55.9%
      - 2026-12-24-release.rst
-
+   * - fill stage of both levels, ``67ee6ae``
+     - filled GDS, density and DRC PASS (closed design)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-24-fill-flow.rst
+   * - timing with fill grounded, both levels
+     - extraction with fill, STA
+     - +0.983, +0.667 (loss 0.504, 0.540)
+     - 0
+     - +0.083, +0.087
+     - n/a
+     - n/a
+     - 41,000 (687,251)
+     - 55.9%
+     - 2026-12-24-fill-timing.rst
+   * - slot clock-gate proof
+     - k-induction PASS, failing case found
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-24-clock-gate-proof.rst
+   * - whole sign-off with fill and density, ``fd425f1``
+     - both levels SIGNOFF PASS, fill timing pending
+     - +1.139, +0.872 (sign-off)
+     - 0
+     - +0.081, +0.085 (sign-off)
+     - n/a
+     - 0
+     - 41,000 (687,251)
+     - 55.9%
+     - 2026-12-24-signoff-fill.rst

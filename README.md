@@ -19,13 +19,20 @@ north-east corner. The rulers along the edges mark the pin groups.
 
 Release 1.0 is commit `b28a748`. A clean checkout of it passed `make signoff`, `make handoff` and
 `signoff run --release` at both levels (`doc/release-1.0.rst`, `runs/2026-12-24-release.rst`).
+Its GDS had no metal fill.
+
+Release 1.1, the same layout delivered with metal and active fill and signed off with the kit's
+density rules, is not declared. Timing does not yet count the fill, and with the fill grounded as
+a bound setup loses more than the specification's margin (see Status). Neither level is signed
+off until that is closed.
 
 ## Targets
 
-Both levels pass sign-off: the closed design (`signoff/tsq.toml`) and its ECO at the late kit
-update (`signoff/tsq_eco.toml`). The figures are from one `make signoff` in a clean checkout of
-commit `b28a748` with an empty `build/`, which rebuilt both levels and ran the whole sign-off of
-each and the project's own checks (`runs/2026-12-24-release.rst`).
+Both configurations pass the whole sign-off with density on: the closed design
+(`signoff/tsq.toml`) and its ECO at the late kit update (`signoff/tsq_eco.toml`). The figures are
+from those runs, on builds of commit `fd425f1` that reused the routed databases of release 1.0
+and redid the GDS, fill and views (`runs/2026-12-24-signoff-fill.rst`). The layout is that of
+`b28a748`, so the timing, power and IR figures equal release 1.0's. Timing does not count the fill.
 
 | Target | Required | Closed design | ECO, updated kit | Source |
 |---|---|---|---|---|
@@ -45,29 +52,36 @@ each and the project's own checks (`runs/2026-12-24-release.rst`).
 | Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
 | ECO changes | < 10% of instances | | 2 resized (0.005%) | `make eco-report` |
 | DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 42.56% | pass, the same densities | sign-off drc with density |
+| Setup with fill grounded, as a bound | loss within the 0.15 ns setup margin | loss up to 0.504 ns, worst slack +0.983 ns | loss up to 0.540 ns, worst slack +0.667 ns | `make fill-timing`, open |
 
 ## Status
 
 Closed: specification, reference model, RTL (frozen at `1c24e1d`), testbench (12 runs on RTL,
 synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants (all 30 drawn and
 18 of 20 control mutants caught), protocol models, synthesis, scan (nine chains, flushed by
-`make check-scan`), floorplan, grid, clock trees, routing, GDS, flow timing that agrees with
-sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit (two resized buffers),
-the hand-off views of both levels with their checks (`make handoff`, `make handoff-check`), and
-the whole sign-off of both levels. `signoff/pending` is empty.
+`make check-scan`), floorplan, grid, clock trees, routing, metal and active fill of both levels
+with the density rules on, flow timing that agrees with sign-off within 0.01 ns on the worst
+endpoints, the ECO at the updated kit (two resized buffers), the hand-off views of both levels
+with their checks (`make handoff`, `make handoff-check`), and the whole sign-off of both levels.
 
 Open:
 
-- Metal density. The signed-off GDS has filler cells but no metal fill, and the kit's density
-  rules fail on Activ, Metal1 to Metal5 and both top metals, so density stays off in both
-  configurations. `make fill` adds fill to a copy of the main level's GDS, which then passes the
-  density rules, the DRC and LVS in runs of their own (`runs/2026-12-24-fill.rst`), but the
-  signed-off GDS and the views are still the unfilled ones, no timing counts the fill, and the
-  ECO's filled GDS has not been checked.
+- Timing with fill (`signoff/pending`, row `fill_timing`). The fill is added to the GDS after
+  routing, and the extraction that the flow and sign-off read has none. Tied to ground as a
+  bound, it costs up to 0.504 ns of setup on the closed design and 0.540 ns on the ECO at the
+  slow corner, against a margin of 0.15 ns, and up to 0.050 ns of hold against 0.05 ns. Every
+  endpoint keeps positive slack with the bound. The fill must move into the database ahead of
+  the routed repair, so that the repair and sign-off count it (`runs/2026-12-24-fill-timing.rst`).
+  Floating fill was not modelled.
+- Since release 1.0, no `make signoff` has run from an empty `build/`, and no `--release` run
+  has read the filled GDS.
 - The IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps.
 - Two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
-  `runs/2026-12-24-mutants.rst` explains.
-- The SRAMs are black boxes to DRC and LVS.
+  `runs/2026-12-24-mutants.rst` explains. `make proof-clock-gates` proves by k-induction, from
+  the RTL, that opening any slot gate in any cycle changes no scoreboard output
+  (`runs/2026-12-24-clock-gate-proof.rst`).
+- The SRAMs are black boxes to DRC and LVS, and no LVS reads the fill layers.
 
 ## Use
 
@@ -81,7 +95,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views of both levels |
 | `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
 | `make signoff` | both levels from an empty `build/`, their views, their whole sign-off and the project's own checks on each |
-| `make fill` | metal and active fill of a copy of the main level's GDS (`make fill-eco` for the ECO) |
+| `make fill` | the filled GDS of both levels, the last stage of each (`make check-fill-fails` shows the fill check refusing a bad layout) |
+| `make fill-timing` | timing of a level with and without its fill, grounded (`FILL_LEVEL=main` or `eco`) |
 | `make vectors` | the testbench's vector files, from the reference model |
 | `make bench` | every bench run in Verilator and in the four-state simulator |
 | `make model` | the Murphi models of the response accounting and the pipeline |
