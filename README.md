@@ -63,7 +63,8 @@ synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants 
 `make check-scan`), floorplan, grid, clock trees, routing, metal and active fill of both levels
 with the density rules on, flow timing that agrees with sign-off within 0.01 ns on the worst
 endpoints, the ECO at the updated kit (two resized buffers), the hand-off views of both levels
-with their checks (`make handoff`, `make handoff-check`), and the whole sign-off of both levels.
+with their checks (`make handoff`, `make handoff-check`). The whole sign-off of both levels
+gives SIGNOFF PASS on the filled GDS, but the open item below keeps both from being signed off.
 
 Open:
 
