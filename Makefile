@@ -29,6 +29,11 @@ CTS := $(FLOW_DIR)/4_2_cts.odb
 GLOBAL_ROUTE := $(FLOW_DIR)/5_1_global_route.odb
 ROUTE := $(FLOW_DIR)/5_2_route.odb
 ROUTE_ECO := $(FLOW_DIR)/5_3_route_eco.odb
+FILL_MERGED := $(FLOW_DIR)/5_3_merged.gds
+FILL_FILLED := $(FLOW_DIR)/5_3_fill.gds
+FILLED_DB := $(FLOW_DIR)/5_4_filled.odb
+FILL_REPAIR := $(FLOW_DIR)/5_5_fill_repair.odb
+UNFILLED := $(FLOW_DIR)/6_0_unfilled.odb
 FINAL := $(FLOW_DIR)/6_final.odb
 MERGED := $(FLOW_DIR)/6_1_merged.gds
 GDS := $(FLOW_DIR)/6_final.gds
@@ -108,12 +113,15 @@ $(GLOBAL_ROUTE): $(call hashed,$(CTS) flow/global_route.tcl $(LAYOUT_SETUP) $(RO
 # nominal capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
 EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_CORNERS := --corner slow 1.12 --corner fast 0.88
+# The report is named by the first argument; the second names the stage's database where the two
+# differ, and the third, as FILL=ignore, leaves the stage's metal fill out of the extraction as
+# sign-off's extraction does. Otherwise fill counts as grounded wiring (flow/extract.tcl).
 define routed_report
-	STAGE=$(FLOW_DIR)/$(1).def SPEF=$(FLOW_DIR)/$(1).spef RULES=$(EXTRACT_RULES) \
+	STAGE=$(FLOW_DIR)/$(or $(2),$(1)).def SPEF=$(FLOW_DIR)/$(1).spef RULES=$(EXTRACT_RULES) $(3) \
 		openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FLOW_DIR)/$(1)_extract.log 2>&1 \
 		|| { tail -5 $(FLOW_DIR)/$(1)_extract.log; exit 1; }
 	python3 flow/rc_spef.py $(FLOW_DIR)/$(1).spef $(RC_CORNERS) > /dev/null
-	STAGE=$(1) $(PNR) -log $(FLOW_DIR)/$(1)_report.log flow/report_routed.tcl
+	STAGE=$(1) ODB=$(FLOW_DIR)/$(or $(2),$(1)).odb $(PNR) -log $(FLOW_DIR)/$(1)_report.log flow/report_routed.tcl
 	@head -3 $(REPORTS)/$(1)_timing.txt
 endef
 
@@ -122,7 +130,7 @@ RULES_SLOW := $(FLOW_DIR)/rc/rules_slow
 $(RULES_SLOW): $(call hashed,flow/rc_corner.py)
 	python3 flow/rc_corner.py --rules $(EXTRACT_RULES) --scale 1.12 --out $@
 
-# fill and detailed route
+# fill cells and detailed route
 route: $(ROUTE)
 route-eco: $(ROUTE_ECO)
 $(ROUTE): $(call hashed,$(GLOBAL_ROUTE) flow/detail_route.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS) $(ROUTED_REPORT))
@@ -130,17 +138,24 @@ $(ROUTE): $(call hashed,$(GLOBAL_ROUTE) flow/detail_route.tcl $(LAYOUT_SETUP) $(
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_2_route.v > $(REPORTS)/5_2_route.cells
 	$(call routed_report,5_2_route)
 
-# last timing repair on the routed database, with extracted wires
+# timing repair on the routed database, with extracted wires
 $(ROUTE_ECO): $(call hashed,$(ROUTE) $(RULES_SLOW) flow/route_eco.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/5_3_route_eco.log flow/route_eco.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/5_3_route_eco.v > $(REPORTS)/5_3_route_eco.cells
 
 # final database and GDS
-# The GDS takes every cell from the kit's own layouts, never from the LEF abstracts.
+# After the last repair, which counts the metal fill (flow/fill.mk), the database is merged with the
+# kit's cell layouts (never the LEF abstracts) and filled again; the final database then holds the
+# fill of the final GDS, box for box. The final report counts that fill; the report named _nofill
+# leaves it out, as sign-off does.
 final: $(FINAL)
-$(FINAL): $(call hashed,$(ROUTE_ECO) flow/final.tcl $(LAYOUT_SETUP) $(ROUTED_REPORT))
-	$(PNR) -log $(FLOW_DIR)/6_final.log flow/final.tcl
+$(UNFILLED): $(call hashed,$(FILL_REPAIR) flow/final.tcl $(LAYOUT_SETUP))
+	$(PNR) -log $(FLOW_DIR)/6_0_unfilled.log flow/final.tcl
+
+$(FINAL): $(call hashed,$(GDS) $(UNFILLED) flow/fill_db.tcl scripts/fill_boxes.py $(ROUTED_REPORT))
+	$(call fill_into_db,$(GDS),$(FLOW_DIR)/6_0_unfilled.odb,$(FLOW_DIR)/6_final)
 	$(call routed_report,6_final)
+	$(call routed_report,6_final_nofill,6_final,FILL=ignore)
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -148,14 +163,18 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 # cells merged into the routed layout, then filled (flow/fill.mk)
-gds: $(GDS)
-$(MERGED): $(call hashed,$(FINAL) flow/gds_merge.py)
-	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
-		$(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(FLOW_DIR)/6_final_gds.log 2>&1; \
-		status=$$?; tail -1 $(FLOW_DIR)/6_final_gds.log; [ $$status -eq 0 ] || exit 1
+define gds_merge
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1) $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(2) 2>&1; \
+		status=$$?; tail -1 $(2); [ $$status -eq 0 ] || exit 1
 	mv $@.new $@
+endef
 
-# pictures of the placed and the final layout
+gds: $(GDS) $(FINAL)
+$(MERGED): $(call hashed,$(UNFILLED) flow/gds_merge.py)
+	$(call gds_merge,$(FLOW_DIR)/6_0_unfilled.def,$(FLOW_DIR)/6_final_gds.log)
+
+# pictures of the placed and the final layout, the latter without its metal fill
 PICTURES := build/pictures
 pictures: $(PICTURES)/placed.png $(PICTURES)/final.png $(PICTURES)/final_small.png
 $(PICTURES)/placed.png: $(PLACED) scripts/layout_picture.tcl
@@ -163,16 +182,16 @@ $(PICTURES)/placed.png: $(PLACED) scripts/layout_picture.tcl
 	DEF=$(FLOW_DIR)/3_3_placed.def PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/placed.log 2>&1
 	@test -s $@
-$(PICTURES)/final.png: $(FINAL) scripts/layout_picture.tcl
+$(PICTURES)/final.png: $(UNFILLED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	DEF=$(FLOW_DIR)/6_final.def PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF=$(FLOW_DIR)/6_0_unfilled.def PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/final.log 2>&1
 	@test -s $@
 
 # the README's picture, committed as doc/layout.png
-$(PICTURES)/final_small.png: $(FINAL) scripts/layout_picture.tcl
+$(PICTURES)/final_small.png: $(UNFILLED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	DEF=$(FLOW_DIR)/6_final.def PNG=$@ WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	DEF=$(FLOW_DIR)/6_0_unfilled.def PNG=$@ WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/final_small.log 2>&1
 	@test -s $@
 
@@ -227,24 +246,41 @@ check-floorplan-fails:
 SIGNOFF_OUT := build/signoff/tsq
 SIGNOFF_ECO_OUT := build/signoff/tsq_eco
 MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v \
-	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/6_final.v
-signoff: $(GDS) $(ECO_DIR)/tsq_eco.gds
+	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/5_5_fill_repair.v $(FLOW_DIR)/6_final.v
+signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	@status=0; \
 	make --no-print-directory eco-report > /dev/null || status=1; \
 	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final --signoff $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final_nofill --signoff $(SIGNOFF_OUT) || status=1; \
 	make --no-print-directory check-floorplan || status=1; \
 	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
 		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
 	signoff run signoff/tsq_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
-	python3 scripts/timing_agreement.py --reports $(ECO_DIR)/reports --stage 2_eco --signoff $(SIGNOFF_ECO_OUT) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(ECO_DIR)/reports --stage tsq_eco_nofill --signoff $(SIGNOFF_ECO_OUT) || status=1; \
+	make --no-print-directory check-fill-timing || status=1; \
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
 		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
 	cat $(ECO_DIR)/change_report.txt; \
 	if [ $$status -eq 0 ]; then echo "both levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
+
+# timing of each level's final stage with its metal fill counted, which sign-off's extraction leaves out
+.PHONY: check-fill-timing check-fill-timing-fails
+check-fill-timing:
+	@status=0; \
+	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final || status=1; \
+	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco || status=1; \
+	exit $$status
+
+check-fill-timing-fails:
+	@mkdir -p build; python3 scripts/check_routed_timing.py --reports tests/cases/routed_timing --stage bad > build/check_fill_timing_bad.log 2>&1; \
+	status=$$?; grep -E '^FAIL' build/check_fill_timing_bad.log; \
+	for finding in 'setup slack -0.012 ns is below zero' 'violator: u_arbiter' "no 'worst slack min' line"; do \
+		grep -q -F "$$finding" build/check_fill_timing_bad.log || { echo "not found: $$finding"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "bad timing refused"; else echo "bad timing not refused (exit $$status)"; exit 1; fi
 
 # model tests and sign-off's quick groups
 test:
@@ -253,7 +289,7 @@ test:
 signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
-ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails
+ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

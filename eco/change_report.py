@@ -147,7 +147,7 @@ def main():
     print(f"outline: die area {'differs' if 'die' in outline else 'same'}, rows {'differ' if 'rows' in outline else 'same'}")
     if outline:
         failures.append(f"outline changed: {' and '.join(outline)}")
-    print("metal and active fill: not counted, since the ECO level's GDS is filled again after the ECO")
+    print("metal and active fill: not counted, since the ECO level's database and GDS are filled again after the ECO")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -38,9 +38,11 @@ kit-update-fails: $(ECO_KIT_FILES) eco/check_kit_update.py
 	done
 
 # timing of an ECO stage at the updated kit
-# The stage is extracted with the updated nominal rules and read at sign-off's RC corners.
+# The stage is extracted with the updated nominal rules and read at sign-off's RC corners. Its metal
+# fill counts as grounded wiring (flow/extract.tcl), unless the third argument is FILL=ignore, which
+# leaves it out as sign-off's extraction does.
 define eco_report
-	STAGE=$(2).def SPEF=$(ECO_DIR)/$(1).spef RULES=$(KIT_ECO)/IHP_rcx_patterns.rules TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef \
+	STAGE=$(2).def SPEF=$(ECO_DIR)/$(1).spef RULES=$(KIT_ECO)/IHP_rcx_patterns.rules TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef $(3) \
 		openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_DIR)/$(1)_extract.log 2>&1 \
 		|| { tail -5 $(ECO_DIR)/$(1)_extract.log; exit 1; }
 	python3 flow/rc_spef.py $(ECO_DIR)/$(1).spef $(RC_CORNERS) > /dev/null
@@ -49,10 +51,20 @@ define eco_report
 endef
 
 # one round of repair on the routed database
+# The round reads a filled database with the SPEF that counted its fill, and writes its own without
+# fill; flow/fill.mk fills it again before the next round reads it.
 define eco_round
 	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) ROUND=$(1) ECO_IN=$(2).odb ECO_SPEF=$(ECO_DIR)/$(3) \
 		$(ECO_PNR) -log $(ECO_DIR)/$(1).log eco/eco.tcl
-	$(call eco_report,$(1),$(ECO_DIR)/$(1))
+endef
+
+# cells merged into an ECO database, at the updated kit's technology LEF
+define eco_merge
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1) $(addprefix --lef ,$(ECO_LEFS)) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+		--map $(ECO_PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(2) 2>&1; \
+		status=$$?; tail -1 $(2); [ $$status -eq 0 ] || exit 1
+	mv $@.new $@
 endef
 
 # the signed-off database at the updated kit
@@ -63,23 +75,16 @@ $(ECO_DIR)/0_start_slow.spef: $(call hashed,$(ECO_START).odb $(ECO_KIT_FILES) $(
 # two rounds, the second for what the first left after routing
 $(ECO_DIR)/1_eco.odb: $(call hashed,$(ECO_DIR)/0_start_slow.spef)
 	$(call eco_round,1_eco,$(ECO_START),0_start)
-$(ECO_DIR)/2_eco.odb: $(call hashed,$(ECO_DIR)/1_eco.odb)
-	$(call eco_round,2_eco,$(ECO_DIR)/1_eco,1_eco)
+$(ECO_DIR)/2_eco.odb: $(call hashed,$(ECO_DIR)/1_eco_filled.odb)
+	$(call eco_round,2_eco,$(ECO_DIR)/1_eco_filled,1_eco_filled)
 
+# Each round leaves its database without metal fill. The last round's is merged and filled
+# (flow/fill.mk), and the final database holds the fill of the ECO level's GDS, box for box. Its
+# report counts that fill; the report named _nofill leaves it out, as sign-off does.
 eco: $(ECO_DIR)/tsq_eco.odb
-$(ECO_DIR)/tsq_eco.odb: $(ECO_DIR)/2_eco.odb
-	for kind in def v spef; do cp $(ECO_DIR)/2_eco.$$kind $(ECO_DIR)/tsq_eco.$$kind; done
-	for corner in slow fast; do cp $(ECO_DIR)/2_eco_$$corner.spef $(ECO_DIR)/tsq_eco_$$corner.spef; done
-	cp $(ECO_DIR)/2_eco.odb $@
-
-# merged here and filled by flow/fill.mk, after the ECO
 eco-gds: $(ECO_DIR)/tsq_eco.gds
-$(ECO_DIR)/tsq_eco_merged.gds: $(call hashed,$(ECO_DIR)/tsq_eco.odb flow/gds_merge.py)
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/tsq_eco.def $(addprefix --lef ,$(ECO_LEFS)) \
-		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
-		--map $(ECO_PLATFORM)/sg13g2.map --top $(DESIGN) --out $@.new > $(ECO_DIR)/gds.log 2>&1; \
-		status=$$?; tail -1 $(ECO_DIR)/gds.log; [ $$status -eq 0 ] || exit 1
-	mv $@.new $@
+$(ECO_DIR)/tsq_eco_merged.gds: $(call hashed,$(ECO_DIR)/2_eco.odb flow/gds_merge.py)
+	$(call eco_merge,$(ECO_DIR)/2_eco.def,$(ECO_DIR)/gds.log)
 
 # instance changes, banned cells, SRAM places, pins and outline against the signed-off layout
 eco-report: $(ECO_DIR)/tsq_eco.odb $(ECO_KIT_FILES) eco/change_report.py

@@ -1,4 +1,3 @@
-set kit_eco $::env(KIT_ECO)
 set eco_dir $::env(ECO_DIR)
 set round $::env(ROUND)
 set reports $eco_dir/reports
@@ -6,25 +5,37 @@ file mkdir $reports
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-# updated kit
-# The SRAMs come from the kit itself. The flow platform's copy of the 512x64 view gives the read
-# data's max_capacitance in farads in a file whose unit is pF, which repair would take as a limit.
-define_corners slow fast
-read_liberty -corner slow $kit_eco/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_eco/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $sram_kit/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
+# A round serves both levels. LEVEL=main repairs the closed design with the flow's views, the fill
+# round of the main flow; otherwise the round repairs at the updated kit.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "eco"}]
+if {$level eq "main"} {
+    # the flow's LEF, Liberty, estimates and banned cells (flow/setup.tcl)
+    source flow/setup.tcl
+    set rc_file $platform/setRC.tcl
+} else {
+    # updated kit
+    # The SRAMs come from the kit itself. The flow platform's copy of the 512x64 view gives the read
+    # data's max_capacitance in farads in a file whose unit is pF, which repair would take as a limit.
+    set kit_eco $::env(KIT_ECO)
+    define_corners slow fast
+    read_liberty -corner slow $kit_eco/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit_eco/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach macro $macros {
+        read_liberty -corner slow $sram_kit/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
+    }
+    source $kit_eco/banned_cells.tcl
+    source flow/rc_corners.tcl
+    set rc_file $kit_eco/setRC.tcl
 }
 
 # database of the round before, with its wires extracted at sign-off's RC corners
 # Estimates serve only the nets that repair changes.
+# The database may hold metal fill, which the SPEF counts; it comes out before the route.
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-source $kit_eco/banned_cells.tcl
 set_dont_use $banned_cells
-source flow/rc_corners.tcl
-set_rc_corners $kit_eco/setRC.tcl
+set_rc_corners $rc_file
 set ::clock_tree_built 1
 
 proc read_constraints {mode} {
@@ -158,9 +169,17 @@ foreach name [dict keys $touched] {
 }
 puts "ECO $round: [dict size $touched] nets touched, $rerouted of them had wires"
 
-# fill and detailed route
-# Fill goes in ahead of the router, as in the flow: plain fill cells only, since the kit's decap
-# cells break rule M1.b.
+# metal fill out, fill cells in and detailed route
+# The router takes metal fill for fixed metal, which leaves new and resized cells without pin access
+# and changed nets without tracks, so the round routes without it; the level is filled again after
+# the round. Fill cells go in ahead of the router, as in the flow: plain fill cells only, since the
+# kit's decap cells break rule M1.b.
+set removed 0
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+    incr removed
+}
+puts "ECO $round: $removed metal fill shapes taken out ahead of the route"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt

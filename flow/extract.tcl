@@ -20,6 +20,28 @@ foreach macro $macros {
 }
 read_def $stage
 
+# metal fill
+# The extractor reads no fill shapes (the DEF's FILLS), so each is counted here as special wiring
+# of the ground net, which bounds the load of floating fill from above. FILL=ignore leaves the fill
+# out, as sign-off's extraction does.
+set block [ord::get_db_block]
+set fills [$block getFills]
+if {[llength $fills] > 0 && !([info exists ::env(FILL)] && $::env(FILL) eq "ignore")} {
+    set ground [$block findNet VSS]
+    if {$ground eq "NULL" || [$ground getSigType] ne "GROUND"} {
+        error "no ground net VSS in [$block getName]"
+    }
+    set wire [odb::dbSWire_create $ground ROUTED]
+    foreach fill $fills {
+        set rect [$fill getRect]
+        odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+        odb::dbFill_destroy $fill
+    }
+    puts "extract: [llength $fills] fill shapes counted as grounded wiring"
+} elseif {[llength $fills] > 0} {
+    puts "extract: [llength $fills] fill shapes left out"
+}
+
 # cut resistances of the technology LEF, given to the extractor on the layers
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -4,11 +4,13 @@ FILL_TIMING_DIR ?= build/fill_timing/$(FILL_LEVEL)
 ifeq ($(FILL_LEVEL),eco)
 FILLED_GDS ?= $(ECO_DIR)/tsq_eco.gds
 FILL_STAGE ?= $(ECO_DIR)/tsq_eco
+FILL_WITHOUT ?= $(ECO_DIR)/tsq_eco_nofill
 FILL_RULES ?= $(KIT_ECO)/IHP_rcx_patterns.rules
 FILL_EXTRACT_ENV ?= TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef
 else ifeq ($(FILL_LEVEL),main)
 FILLED_GDS ?= $(GDS)
 FILL_STAGE ?= $(FLOW_DIR)/6_final
+FILL_WITHOUT ?= $(FLOW_DIR)/6_final_nofill
 FILL_RULES ?= $(EXTRACT_RULES)
 FILL_EXTRACT_ENV ?=
 else
@@ -44,7 +46,8 @@ define fill_layout
 endef
 
 # extraction of each DEF named as an argument, as the routed report extracts
-fill_extract = STAGE=$$1.def SPEF=$$1.spef RULES=$(1) $(FILL_EXTRACT_ENV) \
+# The level's DEF holds the same fill as its FILLS, which the extraction is told to leave out.
+fill_extract = STAGE=$$1.def SPEF=$$1.spef RULES=$(1) FILL=ignore $(FILL_EXTRACT_ENV) \
 	openroad -exit -no_init -no_splash -threads 1 flow/extract.tcl > $$1_extract.log 2>&1 \
 	|| { echo "FAIL extraction of $$1.def, exit $$?"; tail -3 $$1_extract.log; exit 1; }
 
@@ -64,9 +67,9 @@ define fill_sta
 		|| { tail -3 $(FILL_TIMING_DIR)/$(1)_sta.log; exit 1; }
 endef
 
-$(call fill_sta_outputs,without) &: $(FILL_STAGE)_slow.spef $(FILL_STAGE)_fast.spef flow/fill_timing.tcl $(SDC)
+$(call fill_sta_outputs,without) &: $(FILL_WITHOUT)_slow.spef $(FILL_WITHOUT)_fast.spef flow/fill_timing.tcl $(SDC)
 	@mkdir -p $(FILL_TIMING_DIR)
-	$(call fill_sta,without,$(FILL_STAGE))
+	$(call fill_sta,without,$(FILL_WITHOUT))
 
 $(call fill_sta_outputs,with) &: $(FILL_TIMING_DIR)/fill.spef flow/fill_timing.tcl $(SDC)
 	$(call fill_sta,with,$(FILL_TIMING_DIR)/fill)
@@ -79,7 +82,7 @@ FILL_COMPARE = python3 scripts/fill_timing.py --level $(FILL_LEVEL) \
 $(FILL_TIMING_DIR)/fill_timing.txt: $(call fill_sta_outputs,without) $(call fill_sta_outputs,with) $(FILL_SPEFS) \
 		scripts/fill_timing.py
 	$(FILL_COMPARE) --without $(FILL_TIMING_DIR)/without --with $(FILL_TIMING_DIR)/with \
-		--spef-without $(FILL_STAGE).spef --spef-with $(FILL_TIMING_DIR)/fill.spef > $@.new; \
+		--spef-without $(FILL_WITHOUT).spef --spef-with $(FILL_TIMING_DIR)/fill.spef > $@.new; \
 		status=$$?; grep -E '^(PASS|FAIL)' $@.new; echo "report in $@.new"; [ $$status -eq 0 ] || exit 1
 	mv $@.new $@
 
@@ -113,33 +116,33 @@ fill-timing-fails: $(call fill_sta_outputs,without) $(call fill_sta_outputs,with
 	@for file in $(notdir $(call fill_sta_outputs,without) $(call fill_sta_outputs,with)); do \
 		ln -sf $(abspath $(FILL_TIMING_DIR))/$$file $(FILL_BAD)/$$file; done
 	@rm $(FILL_BAD)/with_func_setup.end; head -c 3000 $(FILL_TIMING_DIR)/with_func_setup.end > $(FILL_BAD)/with_func_setup.end
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
 		--spef-with $(FILL_TIMING_DIR)/fill.spef > $(FILL_BAD)/cut_report.log 2>&1; \
 		$(call fill_refused,cut_report,with_func_setup.end:)
 	@ln -sf $(abspath $(FILL_TIMING_DIR))/with_func_setup.end $(FILL_BAD)/with_func_setup.end
 	@rm $(FILL_BAD)/with_shift.txt; grep -v 'worst slack min' $(FILL_TIMING_DIR)/with_shift.txt > $(FILL_BAD)/with_shift.txt
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
 		--spef-with $(FILL_TIMING_DIR)/fill.spef > $(FILL_BAD)/no_section.log 2>&1; \
 		$(call fill_refused,no_section,no 'worst slack min' line)
 	@ln -sf $(abspath $(FILL_TIMING_DIR))/with_shift.txt $(FILL_BAD)/with_shift.txt
 	@rm $(FILL_BAD)/with_func_setup.end; line=$$(awk '/\((MET|VIOLATED)\)$$/ {print $$(NF-1), NR}' \
 		$(FILL_TIMING_DIR)/with_func_setup.end | sort -g | head -1 | cut -d' ' -f2); \
 		sed "$${line}d" $(FILL_TIMING_DIR)/with_func_setup.end > $(FILL_BAD)/with_func_setup.end
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
 		--spef-with $(FILL_TIMING_DIR)/fill.spef > $(FILL_BAD)/no_worst.log 2>&1; \
 		$(call fill_refused,no_worst,so the report is incomplete)
 	@ln -sf $(abspath $(FILL_TIMING_DIR))/with_func_setup.end $(FILL_BAD)/with_func_setup.end
 	@rm $(FILL_BAD)/with_func_hold.end; tac $(FILL_TIMING_DIR)/with_func_hold.end \
 		| awk '!done && /\((MET|VIOLATED)\)$$/ {done = 1; next} 1' | tac > $(FILL_BAD)/with_func_hold.end
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
 		--spef-with $(FILL_TIMING_DIR)/fill.spef > $(FILL_BAD)/one_less.log 2>&1; \
 		$(call fill_refused,one_less,endpoint counts differ)
 	@ln -sf $(abspath $(FILL_TIMING_DIR))/with_func_hold.end $(FILL_BAD)/with_func_hold.end
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
-		--spef-with $(FILL_STAGE).spef > $(FILL_BAD)/no_fill.log 2>&1; \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
+		--spef-with $(FILL_WITHOUT).spef > $(FILL_BAD)/no_fill.log 2>&1; \
 		$(call fill_refused,no_fill,the fill raised no capacitance)
 	@head -n 800000 $(FILL_TIMING_DIR)/fill.spef > $(FILL_BAD)/cut.spef
-	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_STAGE).spef \
+	@$(FILL_COMPARE) --without $(FILL_BAD)/without --with $(FILL_BAD)/with --spef-without $(FILL_WITHOUT).spef \
 		--spef-with $(FILL_BAD)/cut.spef > $(FILL_BAD)/cut_spef.log 2>&1; \
 		$(call fill_refused,cut_spef,so the file is cut short)
 	@echo "bad fill timing inputs refused"

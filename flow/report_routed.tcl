@@ -1,6 +1,11 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
-read_db $flow_dir/$stage.odb
+# the stage's database, or ODB where a report of another extraction reads it
+if {[info exists ::env(ODB)]} {
+    read_db $::env(ODB)
+} else {
+    read_db $flow_dir/$stage.odb
+}
 set ::clock_tree_built 1
 
 # extracted wires at sign-off's RC corners
