@@ -32,6 +32,12 @@ switch $::env(VIEW) {
         # Obstructions follow the metal within 160 um of the boundary, which takes in the
         # keep-out corner, so the chip can route over it on Metal4 and above. Further in, each
         # busy layer is closed.
+        # The abstract is written from the routed layout alone: the database's metal fill would
+        # count as busy metal and close layers over the keep-out. The fill is then closed over
+        # by flow/abstract_fill.py, from the GDS, outside the keep-out only.
+        foreach fill [[ord::get_db_block] getFills] {
+            odb::dbFill_destroy $fill
+        }
         set ::abstract_edge 160
         set ::abstract_file $views/tsq.lef
         source $::env(ABSTRACT_HOOK)
