@@ -197,6 +197,13 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        bound, it costs up to 0.504 ns of setup at the slow corner on the
        closed design and 0.540 ns on the ECO, over the 0.15 ns setup margin.
      - serious
-     - None yet. Fill must enter the database ahead of the routed repair, so
-       that the repair and sign-off count it. Listed as pending.
-     - ``make fill-timing``, 2026-12-24 timing with fill record
+     - The fill enters the database after the routed repair, and a last
+       repair round on each level reads an extraction that counts it
+       (grounded) and routes its changes without it; the level is then
+       filled again. The final reports count the fill, and an own check
+       holds them to zero slack and no violator: worst setup +0.983 and
+       +0.667 ns with fill. Sign-off's extraction reads no fill, which stays
+       in the pending list as a tool item with the own check standing in.
+     - ``make check-fill-timing`` and its failing case; ``make fill-timing``
+       and the 2026-12-24 timing with fill and metal fill in the database
+       records

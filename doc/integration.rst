@@ -122,17 +122,21 @@ ECO at the updated kit
 ----------------------
 
 The ECO keeps the closed design's outline, pins, SRAM places, grid and logic,
-and differs in two resized buffers on one data net (``input15546`` and
-``load_slew15818``, ``sg13g2_buf_1`` to ``sg13g2_buf_2``) and their wires. Its
-views are timed with the updated kit's Liberty and wire capacitance. Setup
-slack at the slow corner falls from +1.139 to +0.872 ns and the mean clock
+and differs in five resized buffers and their wires: ``input15531``,
+``input15549``, ``input15550`` and ``load_slew15818`` from ``sg13g2_buf_1`` to
+``sg13g2_buf_2``, and ``load_slew13742`` from ``sg13g2_buf_2`` to
+``sg13g2_buf_4``, each for a data transition over 0.75 ns once the fill is
+counted. Its views are timed with the updated kit's Liberty and wire
+capacitance. Setup slack at the slow corner falls from +0.983 to +0.667 ns
+with the fill counted (from +1.139 to +0.871 ns without it), and the mean clock
 arrival at the registers rises by up to 0.07 ns, so a chip that moves to the
 updated kit must take the ECO's views as a whole.
 
 The ECO level's GDS is merged and filled again after the ECO, with the same
-fill rules, so its fill differs from the closed design's near the two changed
-nets. The instance-change report counts standard-cell instances only and
-leaves the fill out.
+fill rules, so its fill differs from the closed design's near the changed
+nets. Each level's database holds the fill of its own GDS. The
+instance-change report counts standard-cell instances only and leaves the
+fill out.
 
 Views
 -----
@@ -214,9 +218,12 @@ above where the grid leaves room, and reach every pin from the block's edge.
 The pins lie under the obstructions of their own layer where the written
 abstract put them there. No chip has routed to it yet.
 
-**Parasitics.** The SPEF files are the extraction that sign-off times. They
-come from the level's nominal rules, with the capacitance unit scaled by 1.12
-for the maximum RC corner and by 0.88 for the minimum one.
+**Parasitics.** The SPEF files come from the extractor and nominal rules
+that sign-off uses, with the capacitance unit scaled by 1.12 for the maximum
+RC corner and by 0.88 for the minimum one, and with the block's metal fill
+counted as grounded wiring, an upper bound on floating fill. Sign-off's own
+extraction leaves the fill out, so the SPEF files and the timing models built
+from them are up to 0.5 ns slower on the worst paths than sign-off's figures.
 
 **Committed views.** The abstract, the resolved constraints and the timing
 models are committed under ``views/tsq`` and ``views/tsq_eco``, where

@@ -720,15 +720,37 @@ both modes (``set_max_transition -data_path``). The cells' own limit of
 load. Clock pins are held to sign-off's own clock slew limit, so the SDC sets
 no clock transition limit.
 
-The margins do not cover metal fill. Fill is added to the GDS after routing,
-and the extraction that the flow and sign-off time reads the DEF, which holds
-none. With the fill of each level tied to ground, an upper bound, the largest
-setup loss at the slow corner is 0.504 ns on the closed design and 0.540 ns on
-the ECO, and the largest hold loss at the fast corner 0.046 and 0.050 ns
-(timing with fill record, 2026-12-24). The setup loss is over three times its
-margin, so fill must enter the database ahead of the routed repair before the
-repair and sign-off can count it. Until then worst setup slack with the bound
-is +0.983 ns (closed design) and +0.667 ns (ECO).
+The margins do not cover metal fill. With the fill of each level tied to
+ground, an upper bound, the largest setup loss at the slow corner was
+0.504 ns on the closed design and 0.540 ns on the ECO, and the largest hold
+loss at the fast corner 0.046 and 0.050 ns (timing with fill record,
+2026-12-24). The setup loss is over three times its margin, so the fill is
+counted instead of covered. After the routed repair the layout is filled,
+the fill goes into the database, and one more round of repair reads an
+extraction that counts it as grounded wiring, sizes and buffers against it,
+and routes what it changed without the fill; the layout is then filled again
+and the final database holds its GDS's fill. The ECO rounds repair the same
+way. The final reports of both levels count the fill, and
+``make check-fill-timing`` holds them to zero slack and no slew, capacitance
+or fanout violator. Sign-off's extraction reads no fill, so its slack is the
+figure without fill (metal fill in the database record, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack, functional mode
+     - Closed design
+     - ECO
+   * - setup at the slow corner, fill counted
+     - +0.983 ns
+     - +0.667 ns
+   * - setup at the slow corner, no fill (sign-off's extraction)
+     - +1.139 ns
+     - +0.871 ns
+   * - hold at the fast corner, fill counted
+     - +0.083 ns
+     - +0.087 ns
 
 RTL freeze
 ----------

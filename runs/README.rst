@@ -220,3 +220,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,000 (687,251)
      - 55.9%
      - 2026-12-24-signoff-fill.rst
+   * - metal fill in the database, ``54071dc``, both levels
+     - fill repair round, final databases filled
+     - +0.983, +0.667 (fill counted); +1.139, +0.871 (no fill)
+     - 0
+     - +0.083, +0.087 (fill counted)
+     - n/a
+     - 0
+     - 41,000 (687,257)
+     - 55.9%
+     - 2026-12-24-fill-in-database.rst
