@@ -113,9 +113,12 @@ least hold slack.
 ``make fill-timing`` on the new main level, which extracts the GDS's fill
 boxes as ground wiring apart from the database, gave the same worst slacks
 as the ``6_final`` report (+0.9830 and +0.0833 ns) and a total capacitance of
-594,227 fF against 544,346 fF without fill (+9.16%). Its comparison still
-fails, as designed, on a setup loss of 0.504 ns against the 0.15 ns margin:
-that loss is the reason the fill is now counted.
+594,227 fF against 544,346 fF without fill (+9.16%). On the ECO level it gave
+the same worst slacks as the ``tsq_eco`` report (+0.6669 and +0.0867 ns) and
+653,905 fF against 599,042 fF (+9.16%). Its comparison still fails on both
+levels, as designed, on a setup loss of 0.504 and 0.540 ns against the
+0.15 ns margin (and, on the ECO level, a hold loss of 0.0504 ns against
+0.05 ns): that loss is the reason the fill is now counted.
 
 What this leaves out
 --------------------
