@@ -38,7 +38,7 @@ FINAL := $(FLOW_DIR)/6_final.odb
 MERGED := $(FLOW_DIR)/6_1_merged.gds
 GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan global-place scan place cts global-route route route-eco final gds pictures handoff signoff \
+.PHONY: fill-picture all synth floorplan global-place scan place cts global-route route route-eco final gds pictures handoff signoff \
 	ci ci-flow flow-checks equiv early check-floorplan check-floorplan-fails test signoff-quick clean-flow FORCE
 
 all: place
@@ -194,6 +194,13 @@ $(PICTURES)/final_small.png: $(UNFILLED) scripts/layout_picture.tcl
 	DEF=$(FLOW_DIR)/6_0_unfilled.def PNG=$@ WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES)/final_small.log 2>&1
 	@test -s $@
+
+# a 60 um window of the final GDS on Metal2 and Metal3, wires and fill, committed as doc/fill_detail.png
+$(PICTURES)/fill_detail.png: $(GDS) scripts/fill_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/fill_picture.py --gds $(GDS) --lyp $(PLATFORM)/sg13g2.lyp --out $@ --window 900 300 60
+	@test -s $@
+fill-picture: $(PICTURES)/fill_detail.png
 
 # hand-off views of both levels
 include flow/handoff.mk

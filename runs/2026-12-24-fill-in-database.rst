@@ -134,3 +134,14 @@ What this leaves out
   final fill differs from it by 83 boxes around the six rerouted nets.
 * The hand-off SPEF and timing models come from the reports that count the
   fill.
+
+Picture
+-------
+
+``doc/fill_detail.png`` (``make fill-picture``, ``scripts/fill_picture.py``)
+shows a 60 um square of the closed design's final GDS at (900, 300) um, on
+Metal2 and Metal3 alone: Metal3 wires in red, Metal2 in grey, and the fill of
+both layers hatched in the tracks that the wires leave free.
+
+.. image:: ../doc/fill_detail.png
+   :width: 450
