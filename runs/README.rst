@@ -230,3 +230,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,000 (687,257)
      - 55.9%
      - 2026-12-24-fill-in-database.rst
+   * - clean rebuild and release runs of ``22b10e7``, release 1.1
+     - both levels SIGNOFF PASS, whole and release runs, own checks pass
+     - +1.139, +0.872 (sign-off); +0.983, +0.667 (fill counted)
+     - 0
+     - +0.081, +0.082 (sign-off); +0.083, +0.087 (fill counted)
+     - n/a
+     - 0
+     - 41,000 (687,257)
+     - 55.9%
+     - 2026-12-24-release-1.1.rst

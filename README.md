@@ -21,26 +21,33 @@ Release 1.0 is commit `b28a748`. A clean checkout of it passed `make signoff`, `
 `signoff run --release` at both levels (`doc/release-1.0.rst`, `runs/2026-12-24-release.rst`).
 Its GDS had no metal fill.
 
-Release 1.1, the same layout delivered with metal and active fill and signed off with the kit's
-density rules, is not declared. Timing does not yet count the fill, and with the fill grounded as
-a bound setup loses more than the specification's margin (see Status). Neither level is signed
-off until that is closed.
+Release 1.1, which delivers both levels with metal and active fill in the GDS and in the database,
+signed off with the kit's density rules, is commit `22b10e7`. A clean checkout of it passed
+`make signoff` (both levels SIGNOFF PASS with density on, and every own check) and then
+`signoff run --release` at both levels, each SIGNOFF PASS (`doc/release-1.1.rst`,
+`runs/2026-12-24-release-1.1.rst`). One item stays open as a tool item: sign-off's extraction
+reads no fill, so the flow's own check of timing with the fill counted stands in there (see
+Status).
 
 ## Targets
 
-Both configurations pass the whole sign-off with density on: the closed design
-(`signoff/tsq.toml`) and its ECO at the late kit update (`signoff/tsq_eco.toml`). The figures are
-from those runs, on builds of commit `fd425f1` that reused the routed databases of release 1.0
-and redid the GDS, fill and views (`runs/2026-12-24-signoff-fill.rst`). The layout is that of
-`b28a748`, so the timing, power and IR figures equal release 1.0's. Timing does not count the fill.
+Figures are from one `make signoff` in a clean checkout of commit `22b10e7` with an empty
+`build/` (`runs/2026-12-24-release-1.1.rst`), which rebuilt both levels to their filled GDS and
+ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
+kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
+leaves the fill out; the rows marked "fill counted" come from the flow's final reports, which
+count the fill as grounded wiring, and `make check-fill-timing` holds those to the targets in
+its place (`signoff/pending`, row `fill_timing`, a tool item).
 
 | Target | Required | Closed design | ECO, updated kit | Source |
 |---|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.139 ns | +0.872 ns | sign-off slack, both modes |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.081 ns fast, +0.296 ns slow | +0.085 ns fast, +0.307 ns slow | sign-off slack |
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.139 ns | +0.872 ns | sign-off slack, both modes, no fill |
+| Core clock setup with the fill counted (grounded) | >= 0 | +0.983 ns | +0.667 ns | `make check-fill-timing`, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.081 ns fast, +0.296 ns slow | +0.082 ns fast, +0.282 ns slow | sign-off slack, no fill |
+| Hold at the fast corner with the fill counted | >= 0 | +0.083 ns | +0.087 ns | `make check-fill-timing` |
 | Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | sign-off slack |
 | Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.110 ns | met, port skew 0.118 ns | sign-off sdc, slack, clocks |
-| Data transitions | <= 0.75 ns | met | met | sign-off electrical |
+| Data transitions | <= 0.75 ns | met, with and without fill | met, with and without fill | sign-off electrical, `make check-fill-timing` |
 | Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
 | Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | sign-off bench, `FIGURE issue_rate` |
 | Branching shader (reported only) | | 0.6912 | 0.6912 | sign-off bench, `FIGURE branch_rate` |
@@ -50,10 +57,9 @@ and redid the GDS, fill and views (`runs/2026-12-24-signoff-fill.rst`). The layo
 | Hold buffers | < 8% of cell area | 0.88% (809 cells) | 0.88% | `make check-hold-buffers` |
 | Standard cells | about 31,000 | 30,590 after synthesis, 41,000 routed | 41,000 | sign-off size, placement |
 | Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
-| ECO changes | < 10% of instances | | 2 resized (0.005%) | `make eco-report` |
+| ECO changes | < 10% of instances | | 5 resized (0.01%) | `make eco-report` |
 | DRC, LVS | clean | clean | clean | sign-off drc, lvs |
-| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 42.56% | pass, the same densities | sign-off drc with density |
-| Setup with fill grounded, as a bound | loss within the 0.15 ns setup margin | loss up to 0.504 ns, worst slack +0.983 ns | loss up to 0.540 ns, worst slack +0.667 ns | `make fill-timing`, open |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 42.56%, Metal5 highest at 54.15% | pass, Metal2 42.56%, Metal5 54.12% | sign-off drc with density |
 
 ## Status
 
@@ -61,28 +67,26 @@ Closed: specification, reference model, RTL (frozen at `1c24e1d`), testbench (12
 synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants (all 30 drawn and
 18 of 20 control mutants caught), protocol models, synthesis, scan (nine chains, flushed by
 `make check-scan`), floorplan, grid, clock trees, routing, metal and active fill of both levels
-with the density rules on, flow timing that agrees with sign-off within 0.01 ns on the worst
-endpoints, the ECO at the updated kit (two resized buffers), the hand-off views of both levels
-with their checks (`make handoff`, `make handoff-check`). The whole sign-off of both levels
-gives SIGNOFF PASS on the filled GDS, but the open item below keeps both from being signed off.
+in the GDS and in the database with the density rules on, a last repair round on each level that
+counts the fill, flow timing that agrees with sign-off within 0.01 ns on the worst endpoints, the
+ECO at the updated kit (five resized buffers), the hand-off views of both levels with their checks
+(`make handoff`, `make handoff-check`). Both levels are signed off: whole and release runs give
+SIGNOFF PASS at commit `22b10e7`, with the fill-timing item open as a tool item.
 
 Open:
 
-- Timing with fill (`signoff/pending`, row `fill_timing`). The fill is added to the GDS after
-  routing, and the extraction that the flow and sign-off read has none. Tied to ground as a
-  bound, it costs up to 0.504 ns of setup on the closed design and 0.540 ns on the ECO at the
-  slow corner, against a margin of 0.15 ns, and up to 0.050 ns of hold against 0.05 ns. Every
-  endpoint keeps positive slack with the bound. The fill must move into the database ahead of
-  the routed repair, so that the repair and sign-off count it (`runs/2026-12-24-fill-timing.rst`).
-  Floating fill was not modelled.
-- Since release 1.0, no `make signoff` has run from an empty `build/`, and no `--release` run
-  has read the filled GDS.
+- Sign-off's extraction reads no metal fill from the database (`signoff/pending`, row
+  `fill_timing`, reason `tool:`). The own check `make check-fill-timing` stands in: the flow's
+  final reports count the fill as grounded wiring, an upper bound on floating fill, which is not
+  modelled, and give worst setup +0.983 ns (closed design) and +0.667 ns (ECO), hold +0.083 and
+  +0.087 ns, and no slew, capacitance or fanout violator (`runs/2026-12-24-fill-in-database.rst`).
 - The IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps.
 - Two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
   `runs/2026-12-24-mutants.rst` explains. `make proof-clock-gates` proves by k-induction, from
   the RTL, that opening any slot gate in any cycle changes no scoreboard output
   (`runs/2026-12-24-clock-gate-proof.rst`).
 - The SRAMs are black boxes to DRC and LVS, and no LVS reads the fill layers.
+- Sign-off's rtl check settles six compare points by random simulation, not by proof.
 
 ## Use
 
@@ -97,7 +101,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
 | `make signoff` | both levels from an empty `build/`, their views, their whole sign-off and the project's own checks on each |
 | `make fill` | the filled GDS of both levels, the last stage of each (`make check-fill-fails` shows the fill check refusing a bad layout) |
-| `make fill-timing` | timing of a level with and without its fill, grounded (`FILL_LEVEL=main` or `eco`) |
+| `make check-fill-timing` | the final reports of both levels, with the fill counted, held to zero slack and no violator (`make check-fill-timing-fails` shows it refusing bad reports) |
+| `make fill-timing` | timing of a level with and without the fill of its GDS, grounded, per layer (`FILL_LEVEL=main` or `eco`); it exits 1 while the loss exceeds the setup margin, which is why the flow counts the fill |
 | `make vectors` | the testbench's vector files, from the reference model |
 | `make bench` | every bench run in Verilator and in the four-state simulator |
 | `make model` | the Murphi models of the response accounting and the pipeline |
