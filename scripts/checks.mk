@@ -116,3 +116,37 @@ check-banned-cells-fails:
 		> $(CHECKS_DIR)/banned_cells_bad.log 2>&1; status=$$?; cat $(CHECKS_DIR)/banned_cells_bad.log; \
 	if [ $$status -eq 1 ] && grep -q 'FAIL .* instances of sg13g2_a22oi_1' $(CHECKS_DIR)/banned_cells_bad.log; then \
 		echo "banned cells refused"; else echo "banned cells not refused (exit $$status)"; exit 1; fi
+
+# cells, area, power and clock tree against the synthesized netlist
+# The inputs can be another build's, for example FLOW_DIR=<build>/flow ECO_DIR=<build>/eco SIGNOFF_DIR=<build>/signoff.
+ECO_DIR ?= build/eco
+SIGNOFF_DIR ?= build/signoff
+ACCOUNTING_OUT ?= $(REPORTS)/accounting.rst
+ACCOUNTING_SPEF ?= $(FLOW_DIR)/6_final_nofill_slow.spef
+ACCOUNTING_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ACCOUNTING_LEFS := $(ACCOUNTING_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(CHECK_MACROS),\
+	$(firstword $(wildcard $(ACCOUNTING_PLATFORM)/lef/$(macro).lef) $(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef))
+ACCOUNTING_LATENCY = $(basename $(ACCOUNTING_OUT))_latency
+
+.PHONY: accounting accounting-fails
+
+accounting: scripts/cell_accounting.py scripts/clock_latency.tcl
+	@mkdir -p $(dir $(ACCOUNTING_OUT))
+	@rm -f $(ACCOUNTING_LATENCY).txt
+	NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(ACCOUNTING_SPEF) LATENCY=$(ACCOUNTING_LATENCY).txt \
+		sta -no_init -no_splash -exit -threads 4 scripts/clock_latency.tcl > $(ACCOUNTING_LATENCY).log 2>&1; \
+		status=$$?; if [ $$status -ne 0 ] || [ ! -s $(ACCOUNTING_LATENCY).txt ]; then \
+		tail -5 $(ACCOUNTING_LATENCY).log; echo "clock latency failed (exit $$status)"; exit 1; fi
+	python3 scripts/cell_accounting.py --flow $(FLOW_DIR) --eco $(ECO_DIR) $(addprefix --lef ,$(ACCOUNTING_LEFS)) \
+		--power $(SIGNOFF_DIR)/tsq/power/instances.tsv --report $(SIGNOFF_DIR)/tsq/report.json \
+		--latency $(ACCOUNTING_LATENCY).txt > $(ACCOUNTING_OUT).new
+	mv $(ACCOUNTING_OUT).new $(ACCOUNTING_OUT)
+	@echo "wrote $(ACCOUNTING_OUT)"
+
+# a netlist cut off inside an instance must stop the accounting
+accounting-fails: scripts/cell_accounting.py
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/cell_accounting.py --flow tests/cases/accounting_bad/flow $(addprefix --lef ,$(ACCOUNTING_LEFS)) \
+		> $(CHECKS_DIR)/accounting_bad.log 2>&1; status=$$?; cat $(CHECKS_DIR)/accounting_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL .*1_synth.v:18: netlist ends before endmodule' $(CHECKS_DIR)/accounting_bad.log; then \
+		echo "cut netlist refused"; else echo "cut netlist not refused (exit $$status)"; exit 1; fi
