@@ -274,20 +274,37 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	exit $$status
 
 # timing of each level's final stage with its metal fill counted, which sign-off's extraction leaves out
+# Each level is held to the worse of its grounded and floating fill reports.
 .PHONY: check-fill-timing check-fill-timing-fails
-check-fill-timing:
+check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING)
 	@status=0; \
-	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final || status=1; \
-	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco || status=1; \
+	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
+	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco --floating tsq_eco_floating || status=1; \
 	exit $$status
 
+# Each case pairs a grounded and a floating report, and the check must refuse it with the findings
+# named. A good pair, whose floating report is the lower at one endpoint, must pass.
+TIMING_BAD := build/check_fill_timing_bad
+timing_case = python3 scripts/check_routed_timing.py --reports $(TIMING_BAD) --stage $(1) --floating $(2) \
+	> $(TIMING_BAD)/$(1)_$(2).log 2>&1; status=$$?; grep -E '^FAIL' $(TIMING_BAD)/$(1)_$(2).log; \
+	for finding in $(3); do grep -q -F "$$finding" $(TIMING_BAD)/$(1)_$(2).log || { echo "not found: $$finding"; exit 1; }; done
+timing_refused = $(call timing_case,$(1),$(2),$(3)); \
+	if [ $$status -eq 1 ]; then echo "$(1) with $(2): refused"; else echo "$(1) with $(2): not refused (exit $$status)"; exit 1; fi
 check-fill-timing-fails:
-	@mkdir -p build; python3 scripts/check_routed_timing.py --reports tests/cases/routed_timing --stage bad > build/check_fill_timing_bad.log 2>&1; \
-	status=$$?; grep -E '^FAIL' build/check_fill_timing_bad.log; \
-	for finding in 'setup slack -0.012 ns is below zero' 'violator: u_arbiter' "no 'worst slack min' line"; do \
-		grep -q -F "$$finding" build/check_fill_timing_bad.log || { echo "not found: $$finding"; exit 1; }; \
-	done; \
-	if [ $$status -eq 1 ]; then echo "bad timing refused"; else echo "bad timing not refused (exit $$status)"; exit 1; fi
+	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD) && cp tests/cases/routed_timing/*_*.* $(TIMING_BAD)/
+	@for file in timing.txt shift.txt setup_slow.end; do cp $(TIMING_BAD)/floating_$$file $(TIMING_BAD)/cut_$$file; done
+	@head -c 300 $(TIMING_BAD)/floating_hold_fast.end > $(TIMING_BAD)/cut_hold_fast.end
+	@for file in timing.txt shift.txt hold_fast.end; do cp $(TIMING_BAD)/floating_$$file $(TIMING_BAD)/short_$$file; done
+	@grep -v -F 'p1[72]' $(TIMING_BAD)/floating_setup_slow.end > $(TIMING_BAD)/short_setup_slow.end
+	@$(call timing_refused,bad,good,'setup slack -0.012 ns is below zero' 'bad: violator: u_arbiter' \
+		"bad_shift.txt: no 'worst slack min' line")
+	@$(call timing_refused,good,late,'p1[72]$$_DFF_P_/D (core_clk): setup slack -0.0210 ns is below zero (late)')
+	@$(call timing_refused,good,missing,'missing_timing.txt: No such file' 'missing_hold_fast.end: No such file')
+	@$(call timing_refused,good,cut,'cut_hold_fast.end:6: cannot read')
+	@$(call timing_refused,good,short,'short_setup_slow.end: lowest endpoint slack 0.4784 is not the worst slack 0.431')
+	@$(call timing_case,good,floating,'floating lower at 1' 'shift hold: worst slack 0.084 ns'); \
+	if [ $$status -eq 0 ]; then echo "good with floating: passed"; else echo "good with floating: refused (exit $$status)"; exit 1; fi
+	@echo "bad timing refused"
 
 # model tests and sign-off's quick groups
 test:

@@ -80,9 +80,17 @@ $(ECO_DIR)/2_eco.odb: $(call hashed,$(ECO_DIR)/1_eco_filled.odb)
 
 # Each round leaves its database without metal fill. The last round's is merged and filled
 # (flow/fill.mk), and the final database holds the fill of the ECO level's GDS, box for box. Its
-# report counts that fill; the report named _nofill leaves it out, as sign-off does.
-eco: $(ECO_DIR)/tsq_eco.odb
+# report counts that fill; the report named _nofill leaves it out, as sign-off does, and the one
+# named _floating counts it as floating metal in the router's extraction (flow/fill.mk).
+ECO_FLOATING := $(ECO_DIR)/reports/tsq_eco_floating_shift.txt
+eco: $(ECO_DIR)/tsq_eco.odb $(ECO_FLOATING)
 eco-gds: $(ECO_DIR)/tsq_eco.gds
+$(ECO_FLOATING): $(call hashed,$(ECO_DIR)/tsq_eco.odb flow/extract_floating.tcl $(ECO_SETUP) tools/tools.mk)
+	$(call floating_extract,tsq_eco_floating,$(ECO_DIR)/tsq_eco.odb,$(KIT_ECO)/IHP_rcx_patterns.rules,$(ECO_DIR),$(ECO_DIR)/reports)
+	KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) STAGE=tsq_eco_floating ODB=$(ECO_DIR)/tsq_eco.odb \
+		$(ECO_PNR) -log $(ECO_DIR)/tsq_eco_floating_report.log eco/report.tcl
+	@head -4 $(ECO_DIR)/reports/tsq_eco_floating_timing.txt
+
 $(ECO_DIR)/tsq_eco_merged.gds: $(call hashed,$(ECO_DIR)/2_eco.odb flow/gds_merge.py)
 	$(call eco_merge,$(ECO_DIR)/2_eco.def,$(ECO_DIR)/gds.log)
 

@@ -48,6 +48,28 @@ $(FILL_REPAIR): $(call hashed,$(FILLED_DB) eco/eco.tcl $(LAYOUT_SETUP) $(ECO_HOO
 $(GDS): $(call hashed,$(MERGED) $(UNFILLED) flow/metal_fill.py $(FILL_CHECK))
 	$(call fill_level,$(MERGED),$(FLOW_DIR)/6_0_unfilled.def,$(FLOW_DIR)/6_final_fill)
 
+# timing with the fill floating
+# The router's extraction counts the database's fill as floating metal, which loads the wires less
+# than the grounded bound. It writes the nominal SPEF with the fill and a second one without it,
+# and stops unless the fill raised the capacitance. Its capacitance scales exactly with the rules,
+# so sign-off's RC corners scale the nominal SPEF, as for the other reports. A failed step leaves
+# no report of its level behind.
+define floating_extract
+	@rm -f $(4)/$(1)*.spef $(5)/$(1)_*
+	ODB=$(2) RULES=$(3) SPEF=$(4)/$(1).spef SPEF_BASE=$(4)/$(1)_base.spef \
+		$(PNR) -log $(4)/$(1)_extract.log flow/extract_floating.tcl > /dev/null 2>&1 \
+		|| { tail -3 $(4)/$(1)_extract.log; exit 1; }
+	@grep '^extract_floating: ' $(4)/$(1)_extract.log
+	python3 flow/rc_spef.py $(4)/$(1).spef $(RC_CORNERS) > /dev/null
+endef
+
+FINAL_FLOATING := $(REPORTS)/6_final_floating_shift.txt
+final: $(FINAL_FLOATING)
+$(FINAL_FLOATING): $(call hashed,$(FINAL) flow/extract_floating.tcl $(ROUTED_REPORT) $(LAYOUT_SETUP) tools/tools.mk)
+	$(call floating_extract,6_final_floating,$(FINAL),$(EXTRACT_RULES),$(FLOW_DIR),$(REPORTS))
+	STAGE=6_final_floating ODB=$(FINAL) $(PNR) -log $(FLOW_DIR)/6_final_floating_report.log flow/report_routed.tcl
+	@head -3 $(REPORTS)/6_final_floating_timing.txt
+
 # the ECO level: its first round's database filled again for the second, and the last one's for
 # the hand-off and sign-off
 $(ECO_DIR)/1_eco_merged.gds: $(call hashed,$(ECO_DIR)/1_eco.odb flow/gds_merge.py)
