@@ -16,7 +16,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
 LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC)
-ROUTER_HOOKS := tools/tools.mk tools/routed_repair.tcl
+WORKLOAD_VCD := $(FLOW_DIR)/workload.vcd
+ROUTER_HOOKS := tools/tools.mk tools/routed_repair.tcl tools/trade.tcl $(WORKLOAD_VCD)
 ROUTED_REPORT := flow/extract.tcl flow/rc_spef.py flow/report_routed.tcl
 
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
@@ -66,6 +67,15 @@ $(SYNTH_NETLIST): $(call hashed,$(RTL_FILES) $(SDC) tools/synth.tcl $(FLOW_DIR)/
 	mv $(FLOW_DIR)/synth/tsq.v $@
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $@ > $(REPORTS)/1_synth.cells
 
+# the workload's port activity, which the router's power test reads in each stage from placement on
+$(WORKLOAD_VCD): $(call hashed,$(RTL_FILES) $(BENCH_FILES) flow/workload_ports.sv tools/bench.mk)
+	@mkdir -p $(FLOW_DIR)
+	$(WORKLOAD_SIM) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) flow/workload_ports.sv \
+		+test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$@.new > $(FLOW_DIR)/workload.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(FLOW_DIR)/workload.log || { tail -5 $(FLOW_DIR)/workload.log; exit 1; }
+	mv $@.new $@
+
 # floorplan, scan swap and grid
 floorplan: $(FLOORPLAN)
 $(FLOORPLAN): $(call hashed,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_SETUP))
@@ -77,19 +87,19 @@ $(FLOORPLAN): $(call hashed,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tc
 
 # timing-driven global placement
 global-place: $(GLOBAL_PLACE)
-$(GLOBAL_PLACE): $(call hashed,$(FLOORPLAN) flow/global_place.tcl $(LAYOUT_SETUP))
+$(GLOBAL_PLACE): $(call hashed,$(FLOORPLAN) flow/global_place.tcl flow/share_ties.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/3_1_global_place.log flow/global_place.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_1_global_place.v > $(REPORTS)/3_1_global_place.cells
 
 # scan chains by location
 scan: $(SCAN)
-$(SCAN): $(call hashed,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(LAYOUT_SETUP))
+$(SCAN): $(call hashed,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/3_2_scan.log flow/scan_stitch.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_2_scan.v > $(REPORTS)/3_2_scan.cells
 
 # detailed placement and placed timing
 place: $(PLACED)
-$(PLACED): $(call hashed,$(SCAN) flow/detail_place.tcl $(LAYOUT_SETUP))
+$(PLACED): $(call hashed,$(SCAN) flow/detail_place.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/3_3_placed.log flow/detail_place.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_3_placed.v > $(REPORTS)/3_3_placed.cells
 
@@ -275,12 +285,18 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 
 # timing of each level's final stage with its metal fill counted, which sign-off's extraction leaves out
 # Each level is held to the worse of its grounded and floating fill reports.
-.PHONY: check-fill-timing check-fill-timing-fails
+.PHONY: check-fill-timing check-fill-timing-fails fill-endpoints
 check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING)
 	@status=0; \
 	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
 	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco --floating tsq_eco_floating || status=1; \
 	exit $$status
+
+# the worst endpoints of both levels without fill, with it grounded and with it floating
+fill-endpoints: $(FINAL_FLOATING) $(ECO_FLOATING)
+	@{ python3 scripts/fill_endpoints.py --reports $(REPORTS) --stage 6_final && \
+		python3 scripts/fill_endpoints.py --reports $(ECO_DIR)/reports --stage tsq_eco; } > $(REPORTS)/fill_endpoints.rst.new
+	mv $(REPORTS)/fill_endpoints.rst.new $(REPORTS)/fill_endpoints.rst
 
 # Each case pairs a grounded and a floating report, and the check must refuse it with the findings
 # named. A good pair, whose floating report is the lower at one endpoint, must pass.
@@ -313,7 +329,7 @@ test:
 signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
-ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails
+ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 # register trees
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks. With the
 # drive-1 and drive-2 buffers allowed the tree took 20 to 24 levels and 2.7 to 3.4 ns at slow.
+# Each of the 163 clock gates roots a tree of its own. A drive-16 root there drove a handful of
+# leaf buffers and took a third of the clock network's power, so roots are drive-4 buffers.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 {*}$::env(CTS_SKEW_ARGS)
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_4 {*}$::env(CTS_SKEW_ARGS)
 
 # early SRAM branch
 # One buffer beside each SRAM drives its clock pins, and one trunk buffer drives those from the

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # Read after the tree, the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
+trade_settings
 estimate_parasitics -placement
 
 # electrical limits, then shift mode

@@ -4,6 +4,7 @@ set_rc_corners $platform/setRC.tcl
 set_dont_use $banned_cells
 set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
+trade_settings
 
 # fill
 # Plain fill cells only, placed ahead of the router: the kit's decap cells break rule M1.b.

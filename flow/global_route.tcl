@@ -4,6 +4,7 @@ set_rc_corners $platform/setRC.tcl
 set_dont_use $banned_cells
 set ::clock_tree_built 1
 read_sdc constraints/tsq_func.sdc
+trade_settings
 
 # layers
 # Signals and clocks stay on Metal2 to Metal5, the limit of the specification. Capacity is cut

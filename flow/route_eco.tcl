@@ -19,6 +19,7 @@ source $::env(ROUTED_REPAIR_HOOK)
 
 # functional mode
 read_sdc constraints/tsq_func.sdc
+trade_settings
 set repair_rounds 3
 source $::env(ROUTED_REPAIR_HOOK)
 

@@ -42,6 +42,14 @@ proc read_design {db} {
     read_db $db
     read_sdc constraints/tsq_func.sdc
     set_rc_corners $::platform/setRC.tcl
+    trade_settings
+}
+
+# area and power against speed
+# The router's own settings for the trade stand in the hook that TRADE_HOOK names. Its power test
+# lasts for a session only, so each stage sets them again once the constraints are read.
+proc trade_settings {} {
+    uplevel #0 source $::env(TRADE_HOOK)
 }
 
 proc save_stage {name} {
