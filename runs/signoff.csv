@@ -1,31 +1,31 @@
 name,figure,value
 tsq,bench_branch_rate,0.6912
 tsq,bench_issue_rate,1
-tsq,cell_area_um2,687257
+tsq,cell_area_um2,656450
 tsq,core_area_um2,2.34882e+06
 tsq,die_area_um2,2.40151e+06
 tsq,excepted_endpoints,11220
 tsq,exceptions,8
-tsq,hold_slack_ns,0.08137
+tsq,hold_slack_ns,0.066231
 tsq,max_delays_ns,8
 tsq,period_ns,8.474
-tsq,power_mw,21.5684
-tsq,setup_slack_ns,1.13942
+tsq,power_mw,20.5667
+tsq,setup_slack_ns,1.47503
 tsq,synth_cells,30590
 tsq,timed_endpoints,23453
-tsq,wire_length_um,3.25024e+06
+tsq,wire_length_um,2.96017e+06
 tsq_eco,bench_branch_rate,0.6912
 tsq_eco,bench_issue_rate,1
-tsq_eco,cell_area_um2,687269
+tsq_eco,cell_area_um2,656481
 tsq_eco,core_area_um2,2.34882e+06
 tsq_eco,die_area_um2,2.40151e+06
 tsq_eco,excepted_endpoints,11220
 tsq_eco,exceptions,8
-tsq_eco,hold_slack_ns,0.081512
+tsq_eco,hold_slack_ns,0.066878
 tsq_eco,max_delays_ns,8
 tsq_eco,period_ns,8.474
-tsq_eco,power_mw,21.794
-tsq_eco,setup_slack_ns,0.871927
+tsq_eco,power_mw,20.7807
+tsq_eco,setup_slack_ns,1.13318
 tsq_eco,synth_cells,30590
 tsq_eco,timed_endpoints,23453
-tsq_eco,wire_length_um,3.2505e+06
+tsq_eco,wire_length_um,2.96017e+06
