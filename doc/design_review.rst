@@ -7,7 +7,8 @@ concrete case, and the change that the plan or the specification took for it.
 Rows R14 to R16 come from a second reading of the plan, taken after the
 specification was written. Row R17 is a fault of the plan that the first
 global route showed. Rows R18 to R20 are faults of the flow that the closure
-of the late kit update showed. The last column names the testbench run (``+test=``
+of the late kit update showed, and R21 to R23 faults of the delivered layout
+found after release 1.0. The last column names the testbench run (``+test=``
 plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
 
 .. list-table::
@@ -207,3 +208,18 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - ``make check-fill-timing`` and its failing case; ``make fill-timing``
        and the 2026-12-24 timing with fill and metal fill in the database
        records
+   * - R23
+     - The layout over-buffers. The first timing-driven pass of global
+       placement spent 74,114 um2 on buffers and sizes, and the final
+       netlist held 8,829 ``rebuffer`` cells, at +1.139 ns of setup slack.
+       Each tied-off SRAM pin had a tie cell of its own, 947 buffers and
+       inverters carried a constant to the reset pins of the registers
+       without reset, and 148 clock gates drove drive-16 tree roots.
+     - minor
+     - Placement at a density of 0.85, tie cells shared by up to eight
+       nearby loads, drive-4 tree roots with a 0.2 ns slew aim, and the
+       router's power test from the workload. The closed design falls to
+       38,918 cells, 656,450 um2 and 20.57 mW. The fanout and transition
+       limits bound the rest, so the cell and area targets stay open.
+     - ``make accounting`` and the 2026-12-24 area and power recovery
+       record

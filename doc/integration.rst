@@ -47,7 +47,7 @@ at the same pitch, Metal1 rails along the rows, and Metal5 straps of 2 um at a
 are joined to ``VDD`` and ``VSS`` inside the block. The chip's grid must
 connect to every TopMetal2 strap along its length from above.
 
-The static drop of 0.054% (0.65 mV at 21.6 mW on the workload, 0.057% for the
+The static drop of 0.083% (0.99 mV at 20.6 mW on the workload, 0.085% for the
 ECO) assumes a feed at every TopMetal2 pin, which is sign-off's default. It
 leaves out the chip's own grid and bumps, so it is a lower bound. The drops of
 the levels add, and the block is closed to 3% at its pins.
@@ -58,12 +58,12 @@ Clocks and resets
 ``core_clk`` (118 MHz) and ``fab_clk`` (50 MHz) are independent. Each must run
 whenever its reset is asserted or released, because both resets are taken by
 the clocks. The mean clock arrival at the registers, from which the port
-budgets count, is 2.07 ns for ``core_clk`` and 0.82 ns for ``fab_clk`` at the
-slow corner, and 0.84 and 0.34 ns at the fast one (sign-off of the closed
-design; the ECO's is up to 0.07 ns later). The SRAM clock pins hang on a
+budgets count, is 2.54 ns for ``core_clk`` and 0.81 ns for ``fab_clk`` at the
+slow corner, and 1.00 and 0.33 ns at the fast one (sign-off of the closed
+design; the ECO's is up to 0.09 ns later). The SRAM clock pins hang on a
 branch of their own, one buffer beside each SRAM driven by a trunk buffer off
-the root of ``core_clk``, so that they are clocked 1.23 to 1.31 ns before the
-registers at the slow corner and 0.46 to 0.53 ns at the fast one (clock tree
+the root of ``core_clk``, so that they are clocked 1.71 to 1.78 ns before the
+registers at the slow corner and 0.63 to 0.69 ns at the fast one (clock tree
 stage report, on placement estimates). This holds the SRAMs' long input hold and shortens the program-store
 read. The chip must time the block with propagated clocks, since its timing
 models count from the clock ports.
@@ -122,14 +122,15 @@ ECO at the updated kit
 ----------------------
 
 The ECO keeps the closed design's outline, pins, SRAM places, grid and logic,
-and differs in five resized buffers and their wires: ``input15531``,
-``input15549``, ``input15550`` and ``load_slew15818`` from ``sg13g2_buf_1`` to
-``sg13g2_buf_2``, and ``load_slew13742`` from ``sg13g2_buf_2`` to
-``sg13g2_buf_4``, each for a data transition over 0.75 ns once the fill is
-counted. Its views are timed with the updated kit's Liberty and wire
-capacitance. Setup slack at the slow corner falls from +0.983 to +0.667 ns
-with the fill counted (from +1.139 to +0.871 ns without it), and the mean clock
-arrival at the registers rises by up to 0.07 ns, so a chip that moves to the
+and differs in nine repair buffers and inverters, each sized up one step for
+a data transition over 0.75 ns once the fill is counted, and their wires:
+``rebuffer12869`` and ``rebuffer12870`` to ``sg13g2_buf_2``, ``rebuffer16340``
+to ``sg13g2_inv_2``, ``rebuffer10274``, ``rebuffer16978``, ``rebuffer16979``,
+``rebuffer2358`` and ``rebuffer2362`` to ``sg13g2_inv_4``, and
+``rebuffer15953`` to ``sg13g2_inv_8``. Its views are timed with the updated
+kit's Liberty and wire capacitance. Setup slack at the slow corner falls from
++1.322 to +1.053 ns with the fill counted (from +1.475 to +1.133 ns without
+it), and the mean clock arrival at the registers rises by up to 0.09 ns, so a chip that moves to the
 updated kit must take the ECO's views as a whole.
 
 The ECO level's GDS is merged and filled again after the ECO, with the same

@@ -561,8 +561,40 @@ The scoreboard, age matrix, arbiter, allocator and launch units hold most of
 the logic, so they are placed by timing rather than held in a region (see the
 design review, R17). They settle in the south-west, between the launch pins on
 the west edge and the texture and compare pins on the south edge, which keeps
-the one-cycle select loop compact. The 150 x 150 um keep-out at the north-east corner has no rows, a placement
+the one-cycle select loop compact. Global placement aims at a local density
+of 0.85, so the logic fills a block of about 1.2 mm2 rather than the south
+half of the core. The 150 x 150 um keep-out at the north-east corner has no rows, a placement
 blockage and a routing blockage on Metal1 to Metal3.
+
+Layout adds cells to the synthesized netlist, mostly for the kit's fanout
+limit of 8 and the 0.75 ns data transition limit. The figures of release 1.2
+follow (closed design, ``make accounting``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - synthesized netlist after the scan swap
+     - 30,590
+     - 582,041
+   * - buffers and inverters of repair and ports, rebuilt logic, sizing and
+       antenna diodes, less the buffers of synthesis that placement removes
+     - +5,624
+     - +43,780
+   * - tie cells, one for each group of up to eight constant loads
+     - +827
+     - +6,002
+   * - clock tree, drive-4 roots, 0.2 ns slew aim at the slow corner
+     - +1,167
+     - +19,398
+   * - hold buffers
+     - +710
+     - +5,229
+   * - routed layout
+     - 38,918
+     - 656,450
 
 .. list-table::
    :header-rows: 1

@@ -240,3 +240,23 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,000 (687,257)
      - 55.9%
      - 2026-12-24-release-1.1.rst
+   * - area and power recovery, runs 1 to 9 from the release 1.1 floorplan
+     - global route, detailed route for power
+     - +0.240 to +1.350 (global route)
+     - 0
+     - n/a
+     - 20 to 28 tracks, none short
+     - n/a
+     - 38,687 to 41,489 at global route
+     - n/a
+     - 2026-12-24-recovery.rst
+   * - recovered flow, ``7a2601e``, dev build, both levels
+     - final databases, sign-off without drc and lvs
+     - +1.475 (sign-off, closed design); +1.322, +1.053 (fill counted, worse of grounded and floating)
+     - 0
+     - +0.066 (sign-off, closed design); +0.068, +0.069 (fill counted)
+     - 24 tracks, none short
+     - 0
+     - 38,918 (656,450)
+     - 54.6%
+     - 2026-12-24-recovery.rst
