@@ -248,7 +248,7 @@ Changes kept
 
 - **Placement density 0.85** (``flow/global_place.tcl``). The cells take 38% of
   the core. At 0.65 the logic spread over the south half of the core; at 0.85
-  placement wire length fell from 2.52 to 2.20 mm (x1000) and the
+  placement wire length fell from 2.52 to 2.20 m (run 4) and the
   timing-driven pass added 66,208 um2 in place of 74,238. Global route ends
   with 24 tracks of overflow on 21 edges, none short of tracks, against 20 on
   17 in release 1.1, and detailed route is clean.
@@ -261,7 +261,7 @@ Changes kept
 - **Clock tree** (``flow/cts.tcl``, ``tools/tools.mk``). Roots are drive-4
   buffers and the tree aims at 0.2 ns at the registers at the slow corner.
   The tree fell from 1,310 buffers (32,543 um2) to 1,167 (19,398 um2), and
-  sign-off's clock slew at typical is 88 ps against 150.
+  sign-off's clock slew at typical is 90 ps against 150.
 - **Power test** (``tools/trade.tcl``). Each stage from global placement on
   prices the power of the workload's port activity, which the simulator dumps
   from the bench (``flow/workload_ports.sv``), at 1% of area for 1% of power.
