@@ -101,7 +101,7 @@ check-fill-fails: $(FILL_CHECK) tests/cases/fill_bad/make_layout.py tests/cases/
 	@$(PYTHON_EXE) $(FILL_CHECK) --gds $(FILL_BAD)/filled.gds --merged $(FILL_BAD)/merged.gds \
 		--def tests/cases/fill_bad/design.def --top tsq > $(FILL_BAD)/check.log 2>&1; \
 	status=$$?; grep -E '^FAIL' $(FILL_BAD)/check.log; \
-	for finding in 'in the keep-out on Metal2' 'in the keep-out on Metal4' 'outside the die' 'drawn shapes changed' 'below Metal4 in the keep-out'; do \
+	for finding in 'in the keep-out on Metal2' 'in the keep-out on Metal4' 'outside the die' 'below 0.42 um between fill shapes on Metal5' 'drawn shapes changed' 'below Metal4 in the keep-out'; do \
 		grep -q "^FAIL .*$$finding" $(FILL_BAD)/check.log || { echo "not found: $$finding"; exit 1; }; \
 	done; \
 	if [ $$status -eq 1 ]; then echo "bad fill refused"; else echo "bad fill not refused (exit $$status)"; exit 1; fi

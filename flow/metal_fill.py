@@ -140,7 +140,11 @@ def fill(layout, region, patterns):
         close = placed.space_check(round(space / layout.dbu)).second_edges()
         boxes += placed - placed.interacting(close)
         remaining = (parts + untouched).merged()
-    return boxes
+
+    # The margin that fill_region leaves round placed boxes has cut corners, so a smaller box of a
+    # later pattern can sit diagonally 0.41 um from a larger one. One box of each such pair goes.
+    close = boxes.space_check(round(patterns[0][2] / layout.dbu)).second_edges()
+    return boxes - boxes.interacting(close)
 
 
 def main():

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a filled GDS to its merged one and to the keep-out: fill only in the top cell, inside the die
-and outside the keep-out, the drawn layout unchanged, and nothing of the block below Metal4 in the
-keep-out."""
+and outside the keep-out, fill shapes spaced by the kit's fill rules, the drawn layout unchanged,
+and nothing of the block below Metal4 in the keep-out."""
 import argparse
 import sys
 
@@ -16,6 +16,9 @@ NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 8: "Metal1", 19: "Via1", 10: "Meta
 
 # outline layers of the cells, which mark no material
 OUTLINE = {189}
+
+# least space between fill shapes: AFil.b, MFil.b and TM1Fil.b of the SG13G2 Layout Rules
+FILL_SPACE = {1: 0.42, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0, 134: 3.0}
 
 
 def layer_name(info):
@@ -112,6 +115,10 @@ def main():
         inside = fill & keep_out
         if not inside.is_empty():
             failures.append(f"{fill.interacting(keep_out).count()} fill shapes in the keep-out on {layer_name(info)}")
+        if info.layer in FILL_SPACE:
+            close = fill.space_check(round(FILL_SPACE[info.layer] / layout.dbu))
+            if not close.is_empty():
+                failures.append(f"{close.count()} spacing violations below {FILL_SPACE[info.layer]} um between fill shapes on {layer_name(info)}")
         print(f"  {layer_name(info):10} {fill.count():8} fill shapes, {fill.area() * layout.dbu ** 2 / (die.area() * layout.dbu ** 2) * 100:6.2f}% of the die")
 
     # nothing of the block below Metal4 in the keep-out
