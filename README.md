@@ -29,37 +29,50 @@ signed off with the kit's density rules, is commit `22b10e7`. A clean checkout o
 reads no fill, so the flow's own check of timing with the fill counted stands in there (see
 Status).
 
+Release 1.2, which recovers area and power at the same targets and outline, is not yet declared.
+Its candidate is commit `ea74028`. A clean checkout of it ran `make signoff`: the closed design
+gave SIGNOFF PASS (31 checks, density on); the ECO level's whole sign-off, the own checks and
+the release runs had not finished when these figures were written
+(`runs/2026-12-25-release-1.2.rst`). The earlier candidate `c83e2fa` failed sign-off's DRC
+on two Metal5 fill boxes 0.41 um apart, which `ea74028` fixes. Power meets the recovery
+targets; cell count and cell area do not, and stay open (see Status).
+
 ## Targets
 
-Figures are from one `make signoff` in a clean checkout of commit `22b10e7` with an empty
-`build/` (`runs/2026-12-24-release-1.1.rst`), which rebuilt both levels to their filled GDS and
-ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
+Figures are from one `make signoff` in a clean checkout of commit `ea74028` with an empty
+`build/` (`runs/2026-12-25-release-1.2.rst`), which rebuilt both levels to their filled GDS and
+ran the whole sign-off of each (the ECO level's column: its dev-build sign-off without drc and
+lvs, on the same layout, until the clean run's ECO result is in): the closed design (`signoff/tsq.toml`) and its ECO at the late
 kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
 leaves the fill out; the rows marked "fill counted" come from the flow's final reports, which
-count the fill as grounded wiring, and `make check-fill-timing` holds those to the targets in
-its place (`signoff/pending`, row `fill_timing`, a tool item).
+count the fill once as grounded wiring and once as floating metal, and `make check-fill-timing`
+holds the worse of the two to the targets in its place (`signoff/pending`, row `fill_timing`, a
+tool item).
 
 | Target | Required | Closed design | ECO, updated kit | Source |
 |---|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.139 ns | +0.872 ns | sign-off slack, both modes, no fill |
-| Core clock setup with the fill counted (grounded) | >= 0 | +0.983 ns | +0.667 ns | `make check-fill-timing`, both modes |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.081 ns fast, +0.296 ns slow | +0.082 ns fast, +0.282 ns slow | sign-off slack, no fill |
-| Hold at the fast corner with the fill counted | >= 0 | +0.083 ns | +0.087 ns | `make check-fill-timing` |
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.475 ns | +1.133 ns | sign-off slack, both modes, no fill |
+| Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +1.322 ns | +1.053 ns | `make check-fill-timing`, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.066 ns fast, +0.238 ns slow | +0.067 ns fast, +0.242 ns slow | sign-off slack, no fill |
+| Hold at the fast corner with the fill counted | >= 0 | +0.068 ns | +0.069 ns | `make check-fill-timing` |
 | Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | sign-off slack |
-| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.110 ns | met, port skew 0.118 ns | sign-off sdc, slack, clocks |
+| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.164 ns | met, port skew 0.172 ns | sign-off sdc, slack, clocks |
 | Data transitions | <= 0.75 ns | met, with and without fill | met, with and without fill | sign-off electrical, `make check-fill-timing` |
 | Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
 | Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | sign-off bench, `FIGURE issue_rate` |
 | Branching shader (reported only) | | 0.6912 | 0.6912 | sign-off bench, `FIGURE branch_rate` |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.9% routed | 55.9% routed | outline report, sign-off placement |
+| Starting utilization | 52% | 52.0% at the floorplan, 54.6% routed | 54.6% routed | outline report, sign-off placement |
 | Die area, outline frozen with the RTL | 2,401,400 to 2,401,600 um2 | 2,401,513 um2 | 2,401,513 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.054% at 21.57 mW | 0.057% at 21.79 mW | sign-off ir, fed at every TopMetal2 pin |
-| Hold buffers | < 8% of cell area | 0.88% (809 cells) | 0.88% | `make check-hold-buffers` |
-| Standard cells | about 31,000 | 30,590 after synthesis, 41,000 routed | 41,000 | sign-off size, placement |
+| Static IR drop per rail | <= 3% | 0.083% at 20.57 mW | 0.085% at 20.78 mW | sign-off ir, fed at every TopMetal2 pin |
+| Power at the workload (recovery target) | <= 21.0 mW, ECO <= 21.2 mW | 20.57 mW | 20.78 mW | sign-off power |
+| Placed cells (recovery target) | <= 36,000 | 38,918, open | 38,918 | sign-off placement |
+| Standard-cell area (recovery target) | <= 620,000 um2 | 656,450 um2, open | 656,481 um2 | sign-off placement |
+| Hold buffers | < 8% of cell area | 0.80% (710 cells) | 0.80% | `make check-hold-buffers` |
+| Standard cells | about 31,000 | 30,590 after synthesis, 38,918 routed | 38,918 | sign-off size, placement |
 | Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
-| ECO changes | < 10% of instances | | 5 resized (0.01%) | `make eco-report` |
-| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
-| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 42.56%, Metal5 highest at 54.15% | pass, Metal2 42.56%, Metal5 54.12% | sign-off drc with density |
+| ECO changes | < 10% of instances | | 9 resized (0.02%) | `make eco-report` |
+| DRC, LVS | clean | clean | clean run pending | sign-off drc, lvs |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.84%, Metal5 highest at 56.43% | not yet run on the clean build | sign-off drc with density |
 
 ## Status
 
@@ -68,18 +81,27 @@ synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants 
 18 of 20 control mutants caught), protocol models, synthesis, scan (nine chains, flushed by
 `make check-scan`), floorplan, grid, clock trees, routing, metal and active fill of both levels
 in the GDS and in the database with the density rules on, a last repair round on each level that
-counts the fill, flow timing that agrees with sign-off within 0.01 ns on the worst endpoints, the
-ECO at the updated kit (five resized buffers), the hand-off views of both levels with their checks
-(`make handoff`, `make handoff-check`). Both levels are signed off: whole and release runs give
-SIGNOFF PASS at commit `22b10e7`, with the fill-timing item open as a tool item.
+counts the fill, timing with the fill both grounded and floating, flow timing that agrees with
+sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit (nine resized cells),
+the hand-off views of both levels with their checks (`make handoff`, `make handoff-check`), and
+the recovery of power (20.57 mW, 21.57 in release 1.1). Release 1.1 (`22b10e7`) stays the
+signed-off release of both levels. For release 1.2 the closed design's whole sign-off passed
+at `ea74028`; the ECO level's whole run and both release runs are open. The accounting of cells, area, power and the clock tree against synthesis is
+`make accounting` (`runs/2026-12-24-recovery.rst`).
 
 Open:
 
+- The recovery targets of cell count and cell area are missed (`signoff/pending`, rows
+  `recovery_cells` and `recovery_area`): 38,918 cells and 656,450 um2 against 36,000 and
+  620,000, down from 41,000 and 687,257. Three attempts missed them; the kit's fanout limit of 8
+  and the 0.75 ns transition limit set the floor of the buffering, and the scan registers alone
+  take 343,789 um2.
 - Sign-off's extraction reads no metal fill from the database (`signoff/pending`, row
-  `fill_timing`, reason `tool:`). The own check `make check-fill-timing` stands in: the flow's
-  final reports count the fill as grounded wiring, an upper bound on floating fill, which is not
-  modelled, and give worst setup +0.983 ns (closed design) and +0.667 ns (ECO), hold +0.083 and
-  +0.087 ns, and no slew, capacitance or fanout violator (`runs/2026-12-24-fill-in-database.rst`).
+  `fill_timing`, reason `tool:`). The own check `make check-fill-timing` stands in: it holds each
+  level to the worse of the fill counted as grounded wiring and as floating metal (the router's
+  extraction), and gives worst setup +1.322 ns (closed design) and +1.053 ns (ECO), hold +0.068
+  and +0.069 ns, and no slew, capacitance or fanout violator. Coupling through floating fill
+  between two signal wires is counted only as capacitance to the fill.
 - The IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps.
 - Two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
   `runs/2026-12-24-mutants.rst` explains. `make proof-clock-gates` proves by k-induction, from
@@ -95,13 +117,14 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks, the floorplan and scan check, and the kit update's check with the failing cases of it and of the ECO change report |
+| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks, the floorplan and scan check, and the kit update's check, with the failing cases of it, of the ECO change report, of the fill-timing check and of the accounting |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
 | `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views of both levels |
 | `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
 | `make signoff` | both levels from an empty `build/`, their views, their whole sign-off and the project's own checks on each |
 | `make fill` | the filled GDS of both levels, the last stage of each (`make check-fill-fails` shows the fill check refusing a bad layout) |
-| `make check-fill-timing` | the final reports of both levels, with the fill counted, held to zero slack and no violator (`make check-fill-timing-fails` shows it refusing bad reports) |
+| `make check-fill-timing` | the final reports of both levels, with the fill counted as grounded and as floating, the worse held to zero slack and no violator (`make check-fill-timing-fails` shows it refusing bad reports); `make fill-endpoints` tabulates the worst endpoints of the three extractions |
+| `make accounting` | cells, area, power and clock tree of a build against the synthesized netlist, by stage, reason and net class (`make accounting-fails` shows it refusing a cut netlist) |
 | `make fill-timing` | timing of a level with and without the fill of its GDS, grounded, per layer (`FILL_LEVEL=main` or `eco`); it exits 1 while the loss exceeds the setup margin, which is why the flow counts the fill |
 | `make vectors` | the testbench's vector files, from the reference model |
 | `make bench` | every bench run in Verilator and in the four-state simulator |
