@@ -72,8 +72,28 @@ TopMetal2  47.55%          25 to 70%
 Metal2 to Metal5 are 2 to 4 points denser than in release 1.1, where the
 placement was spread over more of the core.
 
-The ECO level's whole sign-off, the own checks of both levels and the two
-release runs were still running when this record was written. On the dev
-build of the same layout, the ECO level passed every sign-off group but drc,
-lvs and the bench groups, which were not run there (24 passed, power
-20.78 mW, setup +1.133 ns, hold +0.067 ns).
+The ECO level and the own checks followed; ``make signoff`` ended at 04:04
+(7,184 s) with exit 0::
+
+    PASS  frozen       5 of 5 items passed, 459 s
+    PASS  lvs          12 of 12 items passed, 1137 s
+    PASS  drc          3 of 3 items passed, 2311 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_eco: 32 passed; not applicable: levels, faults
+    functional setup: worst slack 1.322 ns (6_final 1.322, 6_final_floating 1.399) ok
+    functional hold: worst slack 0.068 ns (6_final 0.070, 6_final_floating 0.068) ok
+    functional setup: worst slack 1.053 ns (tsq_eco 1.069, tsq_eco_floating 1.053) ok
+    functional hold: worst slack 0.069 ns (tsq_eco 0.071, tsq_eco_floating 0.069) ok
+    build/eco/tsq_eco.def hold buffers 710 area 5229.1 um2 of 656459.0 um2 standard-cell area, 0.80% (limit under 8%)
+    added 0, removed 0, resized 9: 9 of 38918 standard-cell instances (0.02%, limit under 10%)
+    change report: PASS
+    both levels and their own checks pass
+
+The ECO level's densities equal the closed design's but Metal4 (50.46%).
+Sign-off's figures of both levels equal those of the dev build in the recovery
+record: 38,918 cells, 656,450 and 656,481 um2, 20.57 and 20.78 mW, setup
++1.475 and +1.133 ns, hold at fast +0.066 and +0.067 ns, IR drop 0.083% and
+0.085%.
+
+The release runs (``signoff run --release``, each with its own ``--out``)
+started after it and had not ended when this record was written.

@@ -29,20 +29,19 @@ signed off with the kit's density rules, is commit `22b10e7`. A clean checkout o
 reads no fill, so the flow's own check of timing with the fill counted stands in there (see
 Status).
 
-Release 1.2, which recovers area and power at the same targets and outline, is not yet declared.
-Its candidate is commit `ea74028`. A clean checkout of it ran `make signoff`: the closed design
-gave SIGNOFF PASS (31 checks, density on); the ECO level's whole sign-off, the own checks and
-the release runs had not finished when these figures were written
-(`runs/2026-12-25-release-1.2.rst`). The earlier candidate `c83e2fa` failed sign-off's DRC
-on two Metal5 fill boxes 0.41 um apart, which `ea74028` fixes. Power meets the recovery
-targets; cell count and cell area do not, and stay open (see Status).
+Release 1.2, which recovers area and power at the same targets and outline, has commit `ea74028`
+as its candidate. A clean checkout of it passed `make signoff`: both levels SIGNOFF PASS with
+density on (31 and 32 checks) and every own check (`runs/2026-12-25-release-1.2.rst`). The
+release runs (`signoff run --release`) were still running when this was written, so 1.2 is not
+yet declared. The earlier candidate `c83e2fa` failed sign-off's DRC on two Metal5 fill boxes
+0.41 um apart, which `ea74028` fixes. Power meets the recovery targets; cell count and cell
+area do not, and stay open (see Status).
 
 ## Targets
 
 Figures are from one `make signoff` in a clean checkout of commit `ea74028` with an empty
 `build/` (`runs/2026-12-25-release-1.2.rst`), which rebuilt both levels to their filled GDS and
-ran the whole sign-off of each (the ECO level's column: its dev-build sign-off without drc and
-lvs, on the same layout, until the clean run's ECO result is in): the closed design (`signoff/tsq.toml`) and its ECO at the late
+ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
 kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
 leaves the fill out; the rows marked "fill counted" come from the flow's final reports, which
 count the fill once as grounded wiring and once as floating metal, and `make check-fill-timing`
@@ -71,8 +70,8 @@ tool item).
 | Standard cells | about 31,000 | 30,590 after synthesis, 38,918 routed | 38,918 | sign-off size, placement |
 | Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
 | ECO changes | < 10% of instances | | 9 resized (0.02%) | `make eco-report` |
-| DRC, LVS | clean | clean | clean run pending | sign-off drc, lvs |
-| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.84%, Metal5 highest at 56.43% | not yet run on the clean build | sign-off drc with density |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.84%, Metal5 highest at 56.43% | pass, Metal2 45.84%, Metal5 56.43% | sign-off drc with density |
 
 ## Status
 
@@ -85,8 +84,8 @@ counts the fill, timing with the fill both grounded and floating, flow timing th
 sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit (nine resized cells),
 the hand-off views of both levels with their checks (`make handoff`, `make handoff-check`), and
 the recovery of power (20.57 mW, 21.57 in release 1.1). Release 1.1 (`22b10e7`) stays the
-signed-off release of both levels. For release 1.2 the closed design's whole sign-off passed
-at `ea74028`; the ECO level's whole run and both release runs are open. The accounting of cells, area, power and the clock tree against synthesis is
+signed-off release of both levels. For release 1.2 both levels' whole sign-off passed at
+`ea74028`; the release runs are open. The accounting of cells, area, power and the clock tree against synthesis is
 `make accounting` (`runs/2026-12-24-recovery.rst`).
 
 Open:
