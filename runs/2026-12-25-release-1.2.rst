@@ -95,5 +95,22 @@ record: 38,918 cells, 656,450 and 656,481 um2, 20.57 and 20.78 mW, setup
 +1.475 and +1.133 ns, hold at fast +0.066 and +0.067 ns, IR drop 0.083% and
 0.085%.
 
-The release runs (``signoff run --release``, each with its own ``--out``)
-started after it and had not ended when this record was written.
+Release runs
+------------
+
+In the same checkout, ``signoff run --release`` ran once for each level, each
+with its own ``--out``::
+
+    signoff run signoff/tsq.toml --release --out build/signoff/release_tsq -j 8         (04:05 to 04:25)
+    PASS  lvs          12 of 12 items passed, 867 s
+    PASS  drc          3 of 3 items passed, 1226 s
+    SIGNOFF PASS tsq: 31 passed; not applicable: frozen, levels, faults
+    signoff run signoff/tsq_eco.toml --release --out build/signoff/release_tsq_eco -j 8 (04:25 to 04:52)
+    PASS  lvs          12 of 12 items passed, 1216 s
+    PASS  drc          3 of 3 items passed, 1604 s
+    SIGNOFF PASS tsq_eco: 32 passed; not applicable: levels, faults
+
+Commit ``ea74028`` is release 1.2 (``doc/release-1.2.rst``). ``runs/signoff.csv``
+holds the figures recorded on the dev build of ``f4104b9``, which the whole
+runs' ``record`` check found within its 2% on both levels; the clean build's
+figures above equal them.

@@ -260,3 +260,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 38,918 (656,450)
      - 54.6%
      - 2026-12-24-recovery.rst
+   * - clean rebuild and release runs of ``ea74028``, release 1.2
+     - both levels SIGNOFF PASS, whole and release runs, own checks pass
+     - +1.475, +1.133 (sign-off); +1.322, +1.053 (fill counted, worse of grounded and floating)
+     - 0
+     - +0.066, +0.067 (sign-off); +0.068, +0.069 (fill counted)
+     - n/a
+     - 0
+     - 38,918 (656,450)
+     - 54.6%
+     - 2026-12-25-release-1.2.rst

@@ -29,13 +29,12 @@ signed off with the kit's density rules, is commit `22b10e7`. A clean checkout o
 reads no fill, so the flow's own check of timing with the fill counted stands in there (see
 Status).
 
-Release 1.2, which recovers area and power at the same targets and outline, has commit `ea74028`
-as its candidate. A clean checkout of it passed `make signoff`: both levels SIGNOFF PASS with
-density on (31 and 32 checks) and every own check (`runs/2026-12-25-release-1.2.rst`). The
-release runs (`signoff run --release`) were still running when this was written, so 1.2 is not
-yet declared. The earlier candidate `c83e2fa` failed sign-off's DRC on two Metal5 fill boxes
-0.41 um apart, which `ea74028` fixes. Power meets the recovery targets; cell count and cell
-area do not, and stay open (see Status).
+Release 1.2, which recovers area and power at the same targets and outline, is commit `ea74028`.
+A clean checkout of it passed `make signoff` (both levels SIGNOFF PASS with density on, and every
+own check) and then `signoff run --release` at both levels, each SIGNOFF PASS
+(`doc/release-1.2.rst`, `runs/2026-12-25-release-1.2.rst`). The earlier candidate `c83e2fa`
+failed sign-off's DRC on two Metal5 fill boxes 0.41 um apart, which `ea74028` fixes. Power meets
+the recovery targets; cell count and cell area do not, and stay open (see Status).
 
 ## Targets
 
@@ -83,9 +82,9 @@ in the GDS and in the database with the density rules on, a last repair round on
 counts the fill, timing with the fill both grounded and floating, flow timing that agrees with
 sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit (nine resized cells),
 the hand-off views of both levels with their checks (`make handoff`, `make handoff-check`), and
-the recovery of power (20.57 mW, 21.57 in release 1.1). Release 1.1 (`22b10e7`) stays the
-signed-off release of both levels. For release 1.2 both levels' whole sign-off passed at
-`ea74028`; the release runs are open. The accounting of cells, area, power and the clock tree against synthesis is
+the recovery of power (20.57 mW, 21.57 in release 1.1). Both levels are signed off: whole and
+release runs give SIGNOFF PASS at commit `ea74028`, with the fill-timing item open as a tool
+item. The accounting of cells, area, power and the clock tree against synthesis is
 `make accounting` (`runs/2026-12-24-recovery.rst`).
 
 Open:
