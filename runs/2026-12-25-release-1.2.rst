@@ -112,5 +112,6 @@ with its own ``--out``::
 
 Commit ``ea74028`` is release 1.2 (``doc/release-1.2.rst``). ``runs/signoff.csv``
 holds the figures recorded on the dev build of ``f4104b9``, which the whole
-runs' ``record`` check found within its 2% on both levels; the clean build's
-figures above equal them.
+runs' ``record`` check found within its 2% on both levels. The same
+``--only ... --record`` runs on the clean build afterwards (16 and 15 min)
+left the file byte for byte as committed.
