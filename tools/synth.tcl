@@ -5,13 +5,19 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count 8
 
+# the level's cell Liberty and technology LEF: the flow platform's, or the updated kit's for the
+# 133 MHz grade, whose make call names them in the environment
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_liberty [expr {[info exists env(CELL_LIBERTY)] ? $env(CELL_LIBERTY) : "$platform/lib"}]
+set tech_lef [expr {[info exists env(TECH_LEF)] ? $env(TECH_LEF) : "$platform/lef/sg13g2_tech.lef"}]
+
 # slow corner, cells first so that they set the units
-read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_lef -tech $env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef -tech $tech_lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # banned cells
