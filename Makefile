@@ -1,5 +1,6 @@
 FLOW_DIR := build/flow
 REPORTS := $(FLOW_DIR)/reports
+GRADE_DIR := build/flow_133
 HASHES := $(FLOW_DIR)/hashes
 export FLOW_DIR
 
@@ -10,12 +11,45 @@ include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include formal/formal.mk
+include tests/grade_133/grade.mk
 
 include flow/config.mk
+
+# level
+# The stages below build the 118 MHz closed design in build/flow. The 133 MHz grade (level tsq_133)
+# runs the same stages in its own folder, on the updated kit and with its own constraints:
+# make grade-STAGE (grade-place, grade-global-route, grade-final, grade-gds) calls this Makefile
+# with LEVEL_NAME=tsq_133, and the layout scripts take the kit's files from the environment.
+LEVEL_NAME ?= tsq
+ifeq ($(LEVEL_NAME),tsq_133)
+ifneq ($(FLOW_DIR),$(GRADE_DIR))
+$(error the grade builds in $(GRADE_DIR), not $(FLOW_DIR))
+endif
+GRADE_KIT := build/kit_eco
+FUNC_SDC := constraints/tsq_133_func.sdc
+SHIFT_SDC := constraints/tsq_133_shift.sdc
+CELL_LIBERTY := $(GRADE_KIT)/lib
+RC_VALUES := $(GRADE_KIT)/setRC.tcl
+TECH_LEF := $(GRADE_KIT)/lef/sg13g2_tech.lef
+LEVEL_KIT := $(GRADE_KIT)/banned_cells.tcl $(RC_VALUES) $(GRADE_KIT)/IHP_rcx_patterns.rules $(TECH_LEF) \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(CELL_LIBERTY)/sg13g2_stdcell_$(corner).lib)
+# The tree clocks the SRAMs ahead of the registers (flow/cts.tcl); before it, placement times them
+# with this lead: the 1.2 tree's 1.71 to 1.78 ns at slow, less the variation of the unshared branches.
+SRAM_CLOCK_LEAD := 1.5
+# The routed repair keeps 0.15 ns in hand for the extraction's difference from sign-off, plus the
+# 0.12 to 0.14 ns that the fill took from the select loop in the grade's second run.
+ROUTED_SETUP_MARGIN := 0.30
+export FUNC_SDC SHIFT_SDC CELL_LIBERTY RC_VALUES TECH_LEF SRAM_CLOCK_LEAD ROUTED_SETUP_MARGIN
+else
+FUNC_SDC := constraints/tsq_func.sdc
+SHIFT_SDC := constraints/tsq_shift.sdc
+LEVEL_KIT :=
+endif
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-SDC := constraints/tsq.sdc constraints/tsq_func.sdc constraints/tsq_shift.sdc
-LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC)
+SDC := constraints/tsq.sdc $(FUNC_SDC) $(SHIFT_SDC)
+LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC) $(LEVEL_KIT) $(FLOW_DIR)/level.txt
 WORKLOAD_VCD := $(FLOW_DIR)/workload.vcd
 ROUTER_HOOKS := tools/tools.mk tools/routed_repair.tcl tools/trade.tcl $(WORKLOAD_VCD)
 ROUTED_REPORT := flow/extract.tcl flow/rc_spef.py flow/report_routed.tcl
@@ -44,6 +78,10 @@ GDS := $(FLOW_DIR)/6_final.gds
 
 all: place
 
+# the grade's stages, in its own folder
+grade-%: FORCE
+	+@$(MAKE) --no-print-directory LEVEL_NAME=tsq_133 FLOW_DIR=$(GRADE_DIR) $*
+
 # content stamps
 # A stage is redone when the content of an input changes: each input has a hash file whose date
 # moves only when the hash does, and the stages depend on those files instead of the inputs.
@@ -54,6 +92,13 @@ $(HASHES)/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the level's settings that the layout scripts read from the environment
+$(FLOW_DIR)/level.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "LEVEL $(LEVEL_NAME) FUNC_SDC $(FUNC_SDC) SHIFT_SDC $(SHIFT_SDC) CELL_LIBERTY $(CELL_LIBERTY) RC_VALUES $(RC_VALUES)" \
+		"TECH_LEF $(TECH_LEF) SRAM_CLOCK_LEAD $(SRAM_CLOCK_LEAD) ROUTED_SETUP_MARGIN $(ROUTED_SETUP_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "SLOTS $(SLOTS) THREADS $(THREADS) RTL $(RTL_FILES)" > $@.new
@@ -61,17 +106,21 @@ $(FLOW_DIR)/settings.txt: FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(call hashed,$(RTL_FILES) $(SDC) tools/synth.tcl $(FLOW_DIR)/settings.txt)
+$(SYNTH_NETLIST): $(call hashed,$(RTL_FILES) $(SDC) $(LEVEL_KIT) tools/synth.tcl $(FLOW_DIR)/settings.txt)
 	@mkdir -p $(FLOW_DIR)/synth $(REPORTS)
-	$(SYNTH) $(FLOW_DIR)/synth constraints/tsq_func.sdc $(SLOTS) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1
+	$(SYNTH) $(FLOW_DIR)/synth $(FUNC_SDC) $(SLOTS) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1
 	mv $(FLOW_DIR)/synth/tsq.v $@
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $@ > $(REPORTS)/1_synth.cells
 
 # the workload's port activity, which the router's power test reads in each stage from placement on
-$(WORKLOAD_VCD): $(call hashed,$(RTL_FILES) $(BENCH_FILES) flow/workload_ports.sv tools/bench.mk)
+# The grade's run is the workload at its own clock, from its own vectors (tests/grade_133).
+WORKLOAD_RUN := $(if $(filter tsq_133,$(LEVEL_NAME)),../grade_133/cases/workload,workload)
+WORKLOAD_PERIOD_NS := $(if $(filter tsq_133,$(LEVEL_NAME)),7.5,$(BENCH_PERIOD_NS))
+WORKLOAD_VECTORS := $(if $(filter tsq_133,$(LEVEL_NAME)),tests/grade_133/cases/workload.vec,tests/cases/workload.vec)
+$(WORKLOAD_VCD): $(call hashed,$(RTL_FILES) $(BENCH_FILES) $(WORKLOAD_VECTORS) flow/workload_ports.sv tools/bench.mk)
 	@mkdir -p $(FLOW_DIR)
 	$(WORKLOAD_SIM) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) flow/workload_ports.sv \
-		+test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$@.new > $(FLOW_DIR)/workload.log 2>&1 \
+		+test=$(WORKLOAD_RUN) +period_ns=$(WORKLOAD_PERIOD_NS) +vcd=$@.new > $(FLOW_DIR)/workload.log 2>&1 \
 		|| { tail -5 $(FLOW_DIR)/workload.log; exit 1; }
 	@grep -q '^BENCH PASS' $(FLOW_DIR)/workload.log || { tail -5 $(FLOW_DIR)/workload.log; exit 1; }
 	mv $@.new $@
@@ -121,7 +170,8 @@ $(GLOBAL_ROUTE): $(call hashed,$(CTS) flow/global_route.tcl $(LAYOUT_SETUP) $(RO
 # timing of a routed stage
 # Extracted with the kit's nominal rules, then read at sign-off's RC corners, which scale the
 # nominal capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
-EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The grade extracts with the updated kit's rules.
+EXTRACT_RULES := $(if $(filter tsq_133,$(LEVEL_NAME)),$(GRADE_KIT)/IHP_rcx_patterns.rules,$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
 RC_CORNERS := --corner slow 1.12 --corner fast 0.88
 # The report is named by the first argument; the second names the stage's database where the two
 # differ, and the third, as FILL=ignore, leaves the stage's metal fill out of the extraction as
@@ -137,7 +187,7 @@ endef
 
 # extraction rules of the slow corner, for repair on the routed database
 RULES_SLOW := $(FLOW_DIR)/rc/rules_slow
-$(RULES_SLOW): $(call hashed,flow/rc_corner.py)
+$(RULES_SLOW): $(call hashed,flow/rc_corner.py $(EXTRACT_RULES))
 	python3 flow/rc_corner.py --rules $(EXTRACT_RULES) --scale 1.12 --out $@
 
 # fill cells and detailed route
@@ -168,7 +218,7 @@ $(FINAL): $(call hashed,$(GDS) $(UNFILLED) flow/fill_db.tcl scripts/fill_boxes.p
 	$(call routed_report,6_final_nofill,6_final,FILL=ignore)
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+GDS_LEFS := $(or $(TECH_LEF),$(PLATFORM)/lef/sg13g2_tech.lef) $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(if $(wildcard $(PLATFORM)/lef/$(macro).lef),$(PLATFORM)/lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
@@ -212,7 +262,31 @@ $(PICTURES)/fill_detail.png: $(GDS) scripts/fill_picture.py
 	@test -s $@
 fill-picture: $(PICTURES)/fill_detail.png
 
-# hand-off views of both levels
+# path classes of the specification's timing budgets (select loop, P2, P3, SRAM inputs, ports) at
+# the slow corner: CLASS_STAGE names the stage, with extracted wires from the routed stages on
+.PHONY: path-classes clock-tree
+CLASS_STAGE ?= 6_final_nofill
+CLASS_DB = $(if $(filter 6_final_%,$(CLASS_STAGE)),6_final,$(CLASS_STAGE))
+CLASS_WIRES = $(strip $(if $(filter 3_%,$(CLASS_STAGE)),ESTIMATE=placement,\
+	$(if $(filter 4_%,$(CLASS_STAGE)),ESTIMATE=placement CLOCK_TREE=1,\
+	$(if $(filter 5_1_%,$(CLASS_STAGE)),ESTIMATE=global_routing CLOCK_TREE=1,SPEF=$(FLOW_DIR)/$(CLASS_STAGE)))))
+path-classes:
+	STAGE=$(CLASS_DB) OUT=$(REPORTS)/$(CLASS_STAGE)_classes.txt $(CLASS_WIRES) \
+		$(PNR) -log $(FLOW_DIR)/$(CLASS_STAGE)_classes.log scripts/path_classes.tcl > /dev/null 2>&1 \
+		|| { tail -3 $(FLOW_DIR)/$(CLASS_STAGE)_classes.log; exit 1; }
+	@sed -n '1,10p' $(REPORTS)/$(CLASS_STAGE)_classes.txt
+
+# the core clock tree of the final stage at the slow and the fast corner, one corner a session
+clock-tree: $(FINAL)
+	@for corner in slow fast; do \
+		LEVEL_DB=$(FINAL) SPEF=$(FLOW_DIR)/6_final_nofill_$$corner.spef CORNER=$$corner SDC=$(FUNC_SDC) \
+			CELL_LIBERTY=$(or $(CELL_LIBERTY),$(PLATFORM)/lib) OUT=$(REPORTS)/clock_tree_$$corner.txt \
+			$(PNR) -log $(FLOW_DIR)/clock_tree_$$corner.log scripts/clock_tree.tcl > /dev/null 2>&1 \
+			|| { tail -3 $(FLOW_DIR)/clock_tree_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/clock_tree_$$corner.txt; \
+	done
+
+# hand-off views of the three levels
 include flow/handoff.mk
 
 # the ECO at the updated kit, on the final database
@@ -257,15 +331,19 @@ check-floorplan-fails:
 	status=$$?; grep -E '^(FAIL|floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan refused"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
 
-# the whole sign-off of both levels, and the project's own checks on each level's netlist and DEF
+# the whole sign-off of the three levels, and the project's own checks on each level's netlist and DEF
 # The checks are called as plain make, not $(MAKE): a recipe line that names $(MAKE) runs even
-# under make -n, which would start the whole sign-off on a dry run.
+# under make -n, which would start the whole sign-off on a dry run. The grade's layout is built by
+# its own make call first (make grade-gds grade-final), so that its stages keep their own folder.
 SIGNOFF_OUT := build/signoff/tsq
 SIGNOFF_ECO_OUT := build/signoff/tsq_eco
+SIGNOFF_GRADE_OUT := build/signoff/tsq_133
 MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v \
 	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/5_5_fill_repair.v $(FLOW_DIR)/6_final.v
+GRADE_NETLISTS := $(subst $(FLOW_DIR)/,$(GRADE_DIR)/,$(MAIN_NETLISTS))
 signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	@status=0; \
+	make --no-print-directory grade-gds grade-final || status=1; \
 	make --no-print-directory eco-report > /dev/null || status=1; \
 	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
@@ -275,27 +353,42 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
 	signoff run signoff/tsq_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(ECO_DIR)/reports --stage tsq_eco_nofill --signoff $(SIGNOFF_ECO_OUT) || status=1; \
-	make --no-print-directory check-fill-timing || status=1; \
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
 		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
 	cat $(ECO_DIR)/change_report.txt; \
-	if [ $$status -eq 0 ]; then echo "both levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
+	signoff run signoff/tsq_133.toml --out $(SIGNOFF_GRADE_OUT) -j $(THREADS) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(GRADE_DIR)/reports --stage 6_final_nofill --signoff $(SIGNOFF_GRADE_OUT) || status=1; \
+	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(GRADE_DIR)/6_final.def || status=1; \
+	make --no-print-directory checks CHECKS_DIR=build/checks_133 SCAN_NETLIST=$(GRADE_DIR)/6_final.v \
+		RESET_NETLIST=$(GRADE_DIR)/1_synth.v HOLD_DESIGN=$(GRADE_DIR)/6_final.def BANNED_DESIGNS="$(GRADE_NETLISTS)" || status=1; \
+	make --no-print-directory check-fill-timing || status=1; \
+	if [ $$status -eq 0 ]; then echo "the three levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
 
 # timing of each level's final stage with its metal fill counted, which sign-off's extraction leaves out
-# Each level is held to the worse of its grounded and floating fill reports.
+# Each level is held to the worse of its grounded and floating fill reports. The grade's final
+# stage has the closed design's names under its own folder.
 .PHONY: check-fill-timing check-fill-timing-fails fill-endpoints
-check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING)
+GRADE_REPORTS := $(GRADE_DIR)/reports
+check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING) $(GRADE_REPORTS)/6_final_floating_shift.txt
 	@status=0; \
 	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
 	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco --floating tsq_eco_floating || status=1; \
+	python3 scripts/check_routed_timing.py --reports $(GRADE_REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
 	exit $$status
 
-# the worst endpoints of both levels without fill, with it grounded and with it floating
-fill-endpoints: $(FINAL_FLOATING) $(ECO_FLOATING)
+# the grade's reports come from its own make call (in that call the target is the flow's own)
+ifneq ($(LEVEL_NAME),tsq_133)
+$(GRADE_REPORTS)/6_final_floating_shift.txt: FORCE
+	+@$(MAKE) --no-print-directory grade-final
+endif
+
+# the worst endpoints of each level without fill, with it grounded and with it floating
+fill-endpoints: $(FINAL_FLOATING) $(ECO_FLOATING) $(GRADE_REPORTS)/6_final_floating_shift.txt
 	@{ python3 scripts/fill_endpoints.py --reports $(REPORTS) --stage 6_final && \
-		python3 scripts/fill_endpoints.py --reports $(ECO_DIR)/reports --stage tsq_eco; } > $(REPORTS)/fill_endpoints.rst.new
+		python3 scripts/fill_endpoints.py --reports $(ECO_DIR)/reports --stage tsq_eco && \
+		python3 scripts/fill_endpoints.py --reports $(GRADE_REPORTS) --stage 6_final; } > $(REPORTS)/fill_endpoints.rst.new
 	mv $(REPORTS)/fill_endpoints.rst.new $(REPORTS)/fill_endpoints.rst
 
 # Each case pairs a grounded and a floating report, and the check must refuse it with the findings
@@ -329,7 +422,8 @@ test:
 signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
-ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails
+ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails \
+	bench-133 bench-133-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

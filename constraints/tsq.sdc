@@ -1,3 +1,7 @@
+# The mode files set the periods, the scan budget, the core ports' budgets and the bound on the
+# crossings and the asynchronous reset input, which differ between the 118 MHz levels and the
+# 133 MHz grade (constraints/tsq_133_func.sdc and constraints/tsq_133_shift.sdc).
+
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
@@ -33,17 +37,17 @@ source /opt/signoff/sdc.tcl
 
 # vertex and fragment launch
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 3.8 [get_ports {vtx_valid vtx_data[*] frag_valid frag_data[*]}]
+set_input_delay {*}$outside -max $launch_budget [get_ports {vtx_valid vtx_data[*] frag_valid frag_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {vtx_valid vtx_data[*] frag_valid frag_data[*]}]
-set_output_delay {*}$outside -max 3.8 [get_ports {vtx_ready frag_ready}]
+set_output_delay {*}$outside -max $launch_budget [get_ports {vtx_ready frag_ready}]
 set_output_delay {*}$outside -min 0.0 [get_ports {vtx_ready frag_ready}]
 
 # issue
-set_output_delay {*}$outside -max 3.4 [get_ports issue_*]
+set_output_delay {*}$outside -max $issue_budget [get_ports issue_*]
 set_output_delay {*}$outside -min 0.0 [get_ports issue_*]
 
 # texture returns and compare results
-set_input_delay {*}$outside -max 4.2 [get_ports {tex_* cmp_*}]
+set_input_delay {*}$outside -max $return_budget [get_ports {tex_* cmp_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {tex_* cmp_*}]
 
 # core scan chains
@@ -71,7 +75,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[8]}]
 # the reset synchronizer alone, or every reset pin in shift mode, where test_mode bypasses it.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 # asynchronous input: the bound replaces the setup check against core_clk
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous input: no hold relation to core_clk exists
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -117,7 +121,7 @@ set fab_to_core [crossing_ends fab_clk core_clk]
 set fab_launch [crossing_starts fab_clk $fab_to_core]
 if {![llength $fab_launch]} { error "no fabric-to-core crossing found" }
 # fabric to core, asynchronous: the bound replaces the setup check and keeps held data ahead of its synchronized request
-set_max_delay 8.0 -ignore_clock_latency -from $fab_launch -to $fab_to_core
+set_max_delay $crossing_bound -ignore_clock_latency -from $fab_launch -to $fab_to_core
 # fabric to core, asynchronous: no hold relation exists
 set_false_path -hold -from $fab_launch -to $fab_to_core
 
@@ -125,6 +129,6 @@ set core_to_fab [crossing_ends core_clk fab_clk]
 set core_launch [crossing_starts core_clk $core_to_fab]
 if {![llength $core_launch]} { error "no core-to-fabric crossing found" }
 # core to fabric, asynchronous: the bound replaces the setup check and keeps held data ahead of its synchronized request
-set_max_delay 8.0 -ignore_clock_latency -from $core_launch -to $core_to_fab
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_launch -to $core_to_fab
 # core to fabric, asynchronous: no hold relation exists
 set_false_path -hold -from $core_launch -to $core_to_fab

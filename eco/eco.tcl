@@ -11,7 +11,7 @@ set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "eco"}]
 if {$level eq "main"} {
     # the flow's LEF, Liberty, estimates and banned cells (flow/setup.tcl)
     source flow/setup.tcl
-    set rc_file $platform/setRC.tcl
+    set rc_file $rc_values
 } else {
     # updated kit
     # The SRAMs come from the kit itself. The flow platform's copy of the 512x64 view gives the read
@@ -27,6 +27,8 @@ if {$level eq "main"} {
     source $kit_eco/banned_cells.tcl
     source flow/rc_corners.tcl
     set rc_file $kit_eco/setRC.tcl
+    set func_sdc constraints/tsq_func.sdc
+    set shift_sdc constraints/tsq_shift.sdc
 }
 
 # database of the round before, with its wires extracted at sign-off's RC corners
@@ -39,7 +41,7 @@ set_rc_corners $rc_file
 set ::clock_tree_built 1
 
 proc read_constraints {mode} {
-    read_sdc constraints/tsq_$mode.sdc
+    read_sdc [set ::${mode}_sdc]
     read_spef -corner slow $::env(ECO_SPEF)_slow.spef
     read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 }

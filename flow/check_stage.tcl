@@ -1,8 +1,8 @@
 source flow/setup.tcl
 set mode $::env(MODE)
 read_db $flow_dir/3_2_scan.odb
-read_sdc constraints/tsq_$mode.sdc
-set_rc_corners $platform/setRC.tcl
+read_sdc [set ${mode}_sdc]
+set_rc_corners $rc_values
 
 set block [ord::get_db_block]
 set failures {}

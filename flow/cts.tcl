@@ -62,7 +62,7 @@ detailed_placement
 # timing with the built tree
 # The constraints are read again so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 
 proc pin_latency {pin corner} {

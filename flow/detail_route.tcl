@@ -1,9 +1,9 @@
 source flow/setup.tcl
 read_db $flow_dir/5_1_global_route.odb
-set_rc_corners $platform/setRC.tcl
+set_rc_corners $rc_values
 set_dont_use $banned_cells
 set ::clock_tree_built 1
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 trade_settings
 
 # fill

@@ -59,7 +59,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_dista
 
 # the constraints name registers, so they are read once the scan flops stand in their places
 source flow/scan_swap.tcl
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 source flow/pdn.tcl
 
 save_stage 2_floorplan

@@ -1,9 +1,9 @@
 source flow/setup.tcl
 read_db $flow_dir/4_2_cts.odb
-set_rc_corners $platform/setRC.tcl
+set_rc_corners $rc_values
 set_dont_use $banned_cells
 set ::clock_tree_built 1
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 trade_settings
 
 # layers
@@ -24,12 +24,12 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 # timing on the global routes, shift mode first
 estimate_parasitics -global_routing
 repair_design
-read_sdc constraints/tsq_shift.sdc
+read_sdc $shift_sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3 > $reports/5_1_global_route_shift.txt
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05

@@ -1,4 +1,4 @@
-# hand-off views of both levels
+# hand-off views of the three levels
 # Each level only reads what its own targets made (gds for the closed design; eco, eco-gds and
 # eco-report for the ECO), so a hand-off never starts a layout run. An input folder can be pointed at
 # a copy of an earlier run, for example HANDOFF_MAIN_IN=build/flow_e108a6e.
@@ -6,10 +6,12 @@ HANDOFF := build/handoff
 HANDOFF_MAIN_IN := $(FLOW_DIR)
 HANDOFF_ECO_IN := build/eco
 HANDOFF_ECO_KIT := build/kit_eco
-HANDOFF_LEVELS := tsq tsq_eco
+HANDOFF_GRADE_IN := $(GRADE_DIR)
+HANDOFF_LEVELS := tsq tsq_eco tsq_133
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CELL_LEFS := $(filter-out %/sg13g2_tech.lef,$(GDS_LEFS))
 HANDOFF_SCRIPTS := flow/handoff.mk flow/views.tcl tools/abstract.tcl flow/abstract_fill.py constraints/tsq_view.sdc $(SDC) \
+	constraints/tsq_133_view.sdc constraints/tsq_133_func.sdc constraints/tsq_133_shift.sdc \
 	scripts/handoff_manifest.py
 HANDOFF_COMMITTED := tsq.lef tsq_func.sdc tsq_shift.sdc tsq_slow.lib tsq_typ.lib tsq_fast.lib
 
@@ -24,6 +26,16 @@ HANDOFF_STEM_tsq_eco := tsq_eco
 HANDOFF_LIBERTY_tsq_eco := $(HANDOFF_ECO_KIT)/lib
 HANDOFF_TECH_tsq_eco := $(HANDOFF_ECO_KIT)/lef/sg13g2_tech.lef
 HANDOFF_EXTRA_tsq_eco := change_report.txt
+HANDOFF_IN_tsq_133 = $(HANDOFF_GRADE_IN)
+HANDOFF_STEM_tsq_133 := 6_final
+HANDOFF_LIBERTY_tsq_133 := $(HANDOFF_ECO_KIT)/lib
+HANDOFF_TECH_tsq_133 := $(HANDOFF_ECO_KIT)/lef/sg13g2_tech.lef
+HANDOFF_EXTRA_tsq_133 :=
+
+# each level's constraints, constraints/STEM_func.sdc, _shift.sdc and _view.sdc
+HANDOFF_SDC_tsq := tsq
+HANDOFF_SDC_tsq_eco := tsq
+HANDOFF_SDC_tsq_133 := tsq_133
 
 # the level's files in its input folder, and each corner's SPEF: max RC at slow, min RC at fast
 handoff_in = $(HANDOFF_IN_$(1))/$(HANDOFF_STEM_$(1))
@@ -59,7 +71,7 @@ $(HANDOFF)/%/manifest.txt: $(HANDOFF)/%.inputs $(HANDOFF_SCRIPTS)
 		case $$corner in slow) spef=$(call handoff_spef,$*,slow);; fast) spef=$(call handoff_spef,$*,fast);; \
 			*) spef=$(call handoff_spef,$*,typ);; esac; \
 		echo "$*: $$view, $$corner"; \
-		VIEW=$$view CORNER=$$corner VIEWS=$(@D) LEVEL_DB=$(call handoff_in,$*).odb SPEF=$$spef \
+		VIEW=$$view CORNER=$$corner SDC_STEM=$(HANDOFF_SDC_$*) VIEWS=$(@D) LEVEL_DB=$(call handoff_in,$*).odb SPEF=$$spef \
 			CELL_LIBERTY=$(HANDOFF_LIBERTY_$*) ABSTRACT_HOOK=tools/abstract.tcl $(PNR) -log $(@D)/logs/$${view}_$$corner.log flow/views.tcl > /dev/null 2>&1 \
 			|| { tail -5 $(@D)/logs/$${view}_$$corner.log; exit 1; }; \
 	done
@@ -92,7 +104,7 @@ HANDOFF_CHECKS := $(HANDOFF)/check
 
 define port_timing
 	@mkdir -p $(@D)
-	FIGURES=$@.new CORNER=$(2) LEVEL_DB=$(call handoff_in,$(1)).odb SPEF=$(call handoff_spef,$(1),$(2)) \
+	FIGURES=$@.new CORNER=$(2) SDC_STEM=$(HANDOFF_SDC_$(1)) LEVEL_DB=$(call handoff_in,$(1)).odb SPEF=$(call handoff_spef,$(1),$(2)) \
 		CELL_LIBERTY=$(HANDOFF_LIBERTY_$(1)) $(PNR) -log $(@D)/port_timing_$(2).log scripts/port_timing.tcl > /dev/null 2>&1 \
 		|| { tail -5 $(@D)/port_timing_$(2).log; exit 1; }
 	mv $@.new $@
@@ -104,12 +116,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq/$(corner).figures): \
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq_eco/$(corner).figures): \
 		$(HANDOFF_CHECKS)/tsq_eco/%.figures: $(HANDOFF)/tsq_eco/manifest.txt scripts/port_timing.tcl
 	$(call port_timing,tsq_eco,$*)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq_133/$(corner).figures): \
+		$(HANDOFF_CHECKS)/tsq_133/%.figures: $(HANDOFF)/tsq_133/manifest.txt scripts/port_timing.tcl
+	$(call port_timing,tsq_133,$*)
 
-# Both levels are checked whole, each as plain make for the reason given at the sign-off target.
+# Every level is checked whole, each as plain make for the reason given at the sign-off target.
 handoff-check:
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do make --no-print-directory handoff-check-$$level || status=1; done; \
-	if [ $$status -eq 0 ]; then echo "hand-off views of both levels pass"; else echo "a hand-off view failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "hand-off views of every level pass"; else echo "a hand-off view failed"; fi; \
 	exit $$status
 
 $(addprefix handoff-check-,$(HANDOFF_LEVELS)): handoff-check-%: $(HANDOFF)/%/manifest.txt scripts/check_timing_model.py \

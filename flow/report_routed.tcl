@@ -15,7 +15,7 @@ proc read_corners {} {
 }
 
 # functional mode
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 read_corners
 set timing $reports/${stage}_timing.txt
 report_worst_slack -max -digits 3 > $timing
@@ -34,7 +34,7 @@ report_checks -path_delay min -scenes fast -group_path_count 2000 -endpoint_path
     > $reports/${stage}_hold_fast.end
 
 # shift mode
-read_sdc constraints/tsq_shift.sdc
+read_sdc $shift_sdc
 read_corners
 set shift $reports/${stage}_shift.txt
 report_worst_slack -max -digits 3 > $shift

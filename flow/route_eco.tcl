@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/5_2_route.odb
-set_rc_corners $platform/setRC.tcl
+set_rc_corners $rc_values
 set_dont_use $banned_cells
 set ::clock_tree_built 1
 
@@ -11,14 +11,18 @@ set ::clock_tree_built 1
 set rules_slow $flow_dir/rc/rules_slow
 set setup_margin 0.15
 set hold_margin 0.05
+# The 133 MHz grade adds the fill's measured loss on its select loop to the setup margin
+# (ROUTED_SETUP_MARGIN), since the fill repair round after this stage keeps only 0.05 ns in hand
+# and the loop has no slack to spare at 7.5 ns (run record of the grade).
+set setup_margin [level_setting ROUTED_SETUP_MARGIN $setup_margin]
 
-# shift mode first, where core_rst_n reaches every reset pin within its 8 ns bound
-read_sdc constraints/tsq_shift.sdc
+# shift mode first, where core_rst_n reaches every reset pin within its bound (8 ns, 7 ns at the grade)
+read_sdc $shift_sdc
 set repair_rounds 2
 source $::env(ROUTED_REPAIR_HOOK)
 
 # functional mode
-read_sdc constraints/tsq_func.sdc
+read_sdc $func_sdc
 trade_settings
 set repair_rounds 3
 source $::env(ROUTED_REPAIR_HOOK)

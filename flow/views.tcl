@@ -2,6 +2,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set views $::env(VIEWS)
 set corner $::env(CORNER)
+# the level's constraints: constraints/SDC_STEM_func.sdc, _shift.sdc and _view.sdc
+set sdc_stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "tsq"}]
 
 # one corner alone in this session
 # With several corners loaded, the fast view takes the slow clock-to-output. The SRAMs are
@@ -21,11 +23,11 @@ set ::clock_tree_built 1
 
 switch $::env(VIEW) {
     model {
-        read_sdc constraints/tsq_view.sdc
+        read_sdc constraints/${sdc_stem}_view.sdc
         write_timing_model -library_name tsq_$corner -cell_name tsq $views/tsq_$corner.lib
     }
     func - shift {
-        read_sdc constraints/tsq_$::env(VIEW).sdc
+        read_sdc constraints/${sdc_stem}_$::env(VIEW).sdc
         write_sdc -digits 4 $views/tsq_$::env(VIEW).sdc
     }
     abstract {

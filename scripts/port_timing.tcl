@@ -12,7 +12,9 @@ foreach macro $macros {
 read_db $::env(LEVEL_DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/tsq_view.sdc
+# the level's view constraints, constraints/SDC_STEM_view.sdc
+set sdc_stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "tsq"}]
+read_sdc constraints/${sdc_stem}_view.sdc
 
 # The integrating level adds its own clock uncertainty to the model's checks and its own derates to
 # the model's delay arcs, so the inputs are timed here without uncertainty and the outputs without
