@@ -235,7 +235,7 @@ $(MERGED): $(call hashed,$(UNFILLED) flow/gds_merge.py)
 	$(call gds_merge,$(FLOW_DIR)/6_0_unfilled.def,$(FLOW_DIR)/6_final_gds.log)
 
 # pictures of the placed and the final layout, the latter without its metal fill
-PICTURES := build/pictures
+PICTURES := $(if $(filter tsq_133,$(LEVEL_NAME)),build/pictures_133,build/pictures)
 pictures: $(PICTURES)/placed.png $(PICTURES)/final.png $(PICTURES)/final_small.png
 $(PICTURES)/placed.png: $(PLACED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
