@@ -8,7 +8,8 @@ Rows R14 to R16 come from a second reading of the plan, taken after the
 specification was written. Row R17 is a fault of the plan that the first
 global route showed. Rows R18 to R20 are faults of the flow that the closure
 of the late kit update showed, and R21 to R23 faults of the delivered layout
-found after release 1.0. The last column names the testbench run (``+test=``
+found after release 1.0. Rows G1 to G6 come from the review of the plan for
+the 133 MHz grade (level ``tsq_133``). The last column names the testbench run (``+test=``
 plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
 
 .. list-table::
@@ -223,3 +224,77 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        limits bound the rest, so the cell and area targets stay open.
      - ``make accounting`` and the 2026-12-24 area and power recovery
        record
+   * - G1
+     - The plan took the select loop's headroom from the closed design
+       without fill on the installed kit (6.75 ns of 8.22). The grade is
+       timed on the updated kit with the fill counted: the ECO level's
+       ``u_arbiter.p1[66]`` reads +1.053 ns with floating fill at 8.474 ns,
+       so the loop takes about 7.17 ns and leaves +0.08 ns at 7.5 ns, under
+       the 0.15 ns repair margin; a slot clock-gate enable leaves +0.12 ns.
+     - serious
+     - P0 is budgeted from the ECO level with fill and named the grade's
+       limiting path. The grade is synthesized at 7.5 ns, its placement
+       times the SRAM clock lead, and its routed repair keeps 0.30 ns in
+       hand, the repair margin plus the fill's measured loss on the loop.
+       The first placement is held to P0 slack of at least the fill loss
+       plus the repair margin.
+     - path classes of the first placement and global route of
+       ``tsq_133`` (grade run record); sign-off setup and
+       ``make check-fill-timing`` on ``tsq_133``
+   * - G2
+     - An RTL change for the grade, taken by all three levels, gives the
+       118 MHz closed design a new database, so the released nine-cell ECO
+       and its frozen start are replaced. A patch applied to a copy for the
+       grade alone was proposed.
+     - moderate
+     - Not taken as proposed: the block keeps one RTL. A change is a
+       restructuring within the same cycles with a reason from a report; at
+       that commit all three levels are rebuilt and signed off and the ECO
+       replayed within 10%. The grade closed in layout, so the RTL is
+       unchanged and the 118 MHz levels rebuild to the DEFs of release 1.2.
+     - clean ``make signoff`` of all three levels at the release commit;
+       the ECO's instance-change report
+   * - G3
+     - The plan charged the issue outputs with the tree's 2.54 ns latency
+       and gave the inputs the latency as extra room, but the constraints
+       count port delays from the mean register clock arrival; and its call
+       for a lower-latency tree would cut the SRAM clock lead on which P3
+       (0.18 ns without it) and SRAM hold at slow (0.81 to 1.05 ns, no delay
+       cells) rest.
+     - serious
+     - Port budgets count from the mean arrival, less each port register's
+       distance from it. The grade's tree keeps the SRAM branch and has no
+       latency goal; the lead is reported at slow and fast.
+     - sign-off port-budget and clock checks on ``tsq_133``; sign-off hold
+       at slow and fast; ``make grade-clock-tree``; P3 endpoints in the
+       grade's path classes
+   * - G4
+     - The 7.0 ns bound also binds ``core_rst_n`` to every reset pin in
+       shift mode, where ``test_mode`` hands it over; that tree once missed
+       8.0 ns by 0.065 ns when shift mode was repaired for hold only.
+     - moderate
+     - The bound stays 7.0 ns in both modes; the flow repairs shift mode for
+       setup and hold before functional mode at every repair stage.
+     - sign-off shift-mode setup on ``tsq_133``
+   * - G5
+     - Eight core cycles at 7.5 ns are 60 ns, exactly three ``fab_clk``
+       cycles, so the reason for the core reset's minimum length (longer
+       than three fabric cycles, so that the fabric side sees it) fails at
+       the grade's clock; the locked bench runs only at 8.474 ns.
+     - serious
+     - The grade's minimum ``core_rst_n`` is nine core cycles (67.5 ns). Its
+       reset and crossing runs are repeated at 7.5 ns against 20 ns without
+       changing the locked bench files. An eight-cycle reset broke nothing
+       in those runs (the fabric side saw each for exactly three cycles),
+       which the grade's run notes explain.
+     - ``make bench-133`` (resets, reset_core_crossing, reset_fab_crossing,
+       reset_first_access, random starts, workload) and
+       ``make bench-133-fails``
+   * - G6
+     - The plan took SRAM enable setup as 0.45 ns; the slow Liberty gives
+       0.45 to 0.61 ns at the design's slews and 0.97 ns at the pins'
+       transition limit, so P2 keeps 0.71 to 1.07 ns, not 1.23.
+     - minor
+     - The grade's budgets quote the Liberty tables at the design's slews.
+     - P2 and SRAM-input endpoints in the grade's path classes of the final
+       layout

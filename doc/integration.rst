@@ -139,15 +139,70 @@ nets. Each level's database holds the fill of its own GDS. The
 instance-change report counts standard-cell instances only and leaves the
 fill out.
 
+The 133 MHz grade
+-----------------
+
+The grade ``tsq_133`` is the same block for the same slot at ``core_clk``
+133.3 MHz (7.5 ns), laid out anew on the updated kit (its own synthesis,
+placement, tree and routing). Its outline, pins, pin order, keep-out, grid,
+SRAM places, scan chains and fabric side are those of the 118 MHz levels, so
+the chip's floorplan and pin map need no change; its GDS, netlist, extraction
+and views are its own (``build/handoff/tsq_133``, ``views/tsq_133``). What the
+chip must change with the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 118 MHz levels
+     - ``tsq_133``
+   * - ``core_clk`` period
+     - 8.474 ns
+     - 7.5 ns
+   * - launch links, in and out, outside the block
+     - 3.8 ns
+     - 3.37 ns
+   * - issue outputs, outside the block
+     - 3.4 ns
+     - 3.01 ns
+   * - texture and compare inputs, outside the block
+     - 4.2 ns
+     - 3.72 ns
+   * - AHB-Lite, fabric cycle of 20 ns
+     - 9 ns
+     - 9 ns
+   * - minimum ``core_rst_n``
+     - 8 core cycles
+     - 9 core cycles (67.5 ns)
+   * - crossings and ``core_rst_n`` inside the block
+     - bounded at 8.0 ns
+     - bounded at 7.0 ns
+
+The port budgets count from the mean clock arrival at the block's registers,
+as at 118 MHz. That arrival is later in the grade: its tree has 13 to 15
+stages from the port and the registers' mean ``core_clk`` arrival is
+2.98 ns at the slow corner and 1.17 ns at the fast one (``make
+grade-clock-tree`` on the grade's final layout without fill, against 2.54 and
+1.00 ns at 118 MHz), with a spread of 0.24 and 0.08 ns; ``fab_clk`` arrives at
+1.15 and 0.45 ns (0.81 and 0.33 ns at 118 MHz; sign-off of the grade's dev
+build). The SRAM clock pins keep
+their own early branch and lead that mean by 2.13 to 2.21 ns at slow and
+0.80 to 0.87 ns at fast. The chip must balance its own ``core_clk`` registers
+against the grade's timing views, not against the 118 MHz ones. The grade's
+workload power is 22.67 mW at 7.5 ns (20.57 mW for the closed design at
+118 MHz), and its IR drop is 0.076% at that power, fed at every TopMetal2 pin.
+
 Views
 -----
 
-``make handoff`` builds what integration receives of both levels: the closed
-design in ``build/handoff/tsq`` and its ECO at the updated kit in
-``build/handoff/tsq_eco``. Both folders hold the same views of one macro named
-``tsq``, so a chip can take either one as it is. Each level's views are
+``make handoff`` builds what integration receives of each level: the closed
+design in ``build/handoff/tsq``, its ECO at the updated kit in
+``build/handoff/tsq_eco`` and the 133 MHz grade in
+``build/handoff/tsq_133``. Each folder holds the same views of one macro
+named ``tsq``, so a chip can take any one as it is. Each level's views are
 written from its final layout, its cell Liberty and its extracted wires, and
-for the ECO those are the updated kit's.
+for the ECO and the grade those are the updated kit's.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 118 MHz.
+     - Core clock, 118 MHz; 133.3 MHz at the grade ``tsq_133``, whose port
+       budgets and clock arrivals are in the integration notes.
    * - ``core_rst_n``
      - in
      - 1
@@ -410,7 +411,9 @@ reset and resends or drops what the reset broke.
      - Minimum length
      - Effect
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles, both clocks running
+     - 8 ``core_clk`` cycles, both clocks running; 9 at the 133 MHz grade
+       (67.5 ns), so that the reset lasts longer than three ``fab_clk``
+       cycles
      - The core takes the reset at the second ``core_clk`` edge after
        ``core_rst_n`` falls and leaves it at the second edge after it rises.
        All quads are dropped, the launch links stop accepting, and

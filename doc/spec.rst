@@ -466,9 +466,10 @@ cycle in which the synchronizer's output is low: the third edge after
 reset, so that scan controls it.
 
 The minimum length of ``core_rst_n`` is eight ``core_clk`` cycles with both
-clocks running. The core reset then lasts longer than three ``fab_clk``
-cycles, so the fabric side always sees it, ends the store access that waits
-on the core and sends the configuration again afterwards.
+clocks running (nine at the 133 MHz grade, section Speed grade of 133 MHz).
+The core reset then lasts longer than three ``fab_clk`` cycles, so the fabric
+side always sees it, ends the store access that waits on the core and sends
+the configuration again afterwards.
 
 The core reset is also the reset of the SIMD and the texture path (an
 integration rule), so no response to an operation issued before it arrives
@@ -783,6 +784,159 @@ figure without fill (metal fill in the database record, 2026-12-24):
    * - hold at the fast corner, fill counted
      - +0.083 ns
      - +0.087 ns
+
+Speed grade of 133 MHz (level tsq_133)
+--------------------------------------
+
+The block has a second speed grade for the same SoC slot, with ``core_clk`` at
+133.3 MHz (7.5 ns). It is a level of its own, ``tsq_133``, built from
+synthesis to the filled GDS on the kit as the late kit update changed it: the
+four banned cells kept out of synthesis and of every repair step, and Metal1
+to Metal5 wire capacitance 10% higher in the flow's wire values, its
+extraction rules and sign-off's corners (the files that the ECO's kit script
+writes). It is not an ECO of the 118 MHz database. The RTL, the testbench and
+its issue-rate goal are the same for every level.
+
+What stays: the top module, the modes, the clock and port names, the corners,
+the outline (die-area goal 2,401,400 to 2,401,600 um2), the keep-out, every
+pin's place, Metal5 as the top signal layer, the grid layers, full scan with
+the same chains, and every margin: 0.25 ns setup uncertainty on ``core_clk``,
+0.6 ns on ``fab_clk``, 50 ps hold uncertainty, 5% OCV, 0.75 ns data
+transition, hold buffers under 8% of the cell area and IR drop at most 3%.
+The SRAMs keep their places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - 118 MHz levels (``tsq``, ``tsq_eco``)
+     - ``tsq_133``
+   * - ``core_clk``, functional mode
+     - 8.474 ns
+     - 7.5 ns
+   * - ``fab_clk``, functional mode
+     - 20 ns
+     - 20 ns
+   * - both clocks, shift mode
+     - 40 ns
+     - 40 ns
+   * - launch links ``vtx_*``, ``frag_*``, in and out
+     - 3.8 ns
+     - 3.37 ns
+   * - issue ``issue_*``, out
+     - 3.4 ns
+     - 3.01 ns
+   * - texture and compare ``tex_*``, ``cmp_*``, in
+     - 4.2 ns
+     - 3.72 ns
+   * - AHB ``ahb_*``, in and out
+     - 9.0 ns
+     - 9.0 ns
+   * - scan ports, shift mode
+     - 10 ns
+     - 10 ns
+   * - longest set_max_delay (crossings and ``core_rst_n``, both modes)
+     - 8.0 ns
+     - 7.0 ns
+   * - minimum ``core_rst_n``
+     - 8 core cycles (67.8 ns)
+     - 9 core cycles (67.5 ns)
+   * - kit
+     - installed (``tsq``), updated by ECO (``tsq_eco``)
+     - updated
+   * - constraints
+     - ``constraints/tsq_func.sdc``, ``tsq_shift.sdc``
+     - ``constraints/tsq_133_func.sdc``, ``tsq_133_shift.sdc``
+
+The core ports keep the share of the period that they have at 118 MHz (their
+neighbours run on the same ``core_clk``), rounded up to 10 ps. The crossing
+bound stays below one core period, so that the second synchronizer stage keeps
+a whole cycle. In shift mode ``test_mode`` hands ``core_rst_n`` to every reset
+pin, so the same 7.0 ns bound holds that tree, which the flow repairs for
+setup in shift mode before functional mode.
+
+**Reset length.** Eight core cycles at 7.5 ns are exactly three ``fab_clk``
+cycles, so they no longer make the core reset longer than three fabric
+cycles, which the rule of section Clocks, resets and modes asks for. The
+grade's minimum ``core_rst_n`` is nine core cycles (67.5 ns). The fabric
+reset keeps its minimum of four ``fab_clk`` cycles.
+
+**Budgets at the slow corner, 7.5 ns.** The figures of the Liberty tables are
+taken at the design's slews, as the routed reports give them; the access
+times include the 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Path
+     - Budget
+   * - select loop (P0)
+     - 7.5 - 0.25 = 7.25 ns for the ready registers, queue choice,
+       oldest-first reduction over 64 slots, grant and P1 register. The ECO
+       level's worst loop endpoint, ``u_arbiter.p1[66]``, reads +1.053 ns with
+       floating fill at 8.474 ns, so the loop took about 7.17 ns there: +0.08 ns
+       at 7.5 ns, under the 0.15 ns setup repair margin. P0 is the grade's
+       limiting path. Its first placement is held to a slack of at least the
+       fill's loss on the loop plus the repair margin before routing, and
+       the grade is synthesized and placed for it (its own synthesis at
+       7.5 ns, the SRAM clock lead in placement's timing, and a routed
+       repair margin that counts the fill's loss).
+   * - program-store read (P3)
+     - An access of 6.42 to 6.73 ns plus 5% is 6.74 to 7.07 ns, which leaves
+       0.18 to 0.51 ns in 7.25 for the bank mux, wire and setup without an
+       SRAM clock lead. The lead of the SRAM branch adds to this.
+   * - paths into the SRAMs
+     - Enable setup at slow is 0.45 to 0.61 ns at the design's slews (0.97 ns
+       at the pins' 0.595 ns transition limit); the lead of the SRAM clock
+       pins is taken from these paths, which keep 4.5 to 4.9 ns after it.
+   * - context to program store (P2)
+     - 7.25 - 5.57 - 0.61 = 1.07 ns for the PC mux and at most 600 um of
+       wire; both ends are SRAMs, so their clock leads cancel.
+   * - SRAM clock lead
+     - SRAM input hold at slow is 0.81 to 1.05 ns and no delay cell is
+       allowed, so the SRAM clock pins must lead the registers by at least
+       0.67 ns at slow; P3 needs the lead too. The grade's tree keeps the
+       SRAM branch of the 118 MHz levels and has no latency goal, since a
+       shorter register tree would cut the lead.
+   * - issue outputs
+     - 7.5 - 3.01 - 0.25 = 4.24 ns from the mean register clock arrival to
+       the pin, less the issue register's distance from that mean.
+   * - inputs
+     - 7.5 - 3.37 - 0.25 = 3.88 ns for the launch links and 3.53 ns for
+       texture and compare, from the pin to the first register, less its
+       distance from the mean arrival; 20 - 9 - 0.6 = 10.4 ns for AHB.
+   * - crossings and asynchronous inputs
+     - set_max_delay 7.0 ns with -ignore_clock_latency in both modes, no
+       hold check.
+
+**Layout settings of the grade.** The flow is the closed design's, with four
+settings of its own (``Makefile``, level ``tsq_133``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Reason
+   * - synthesis at 7.5 ns on the updated kit
+     - The select loop is mapped for the grade's period; the netlist has
+       30,798 cells (5,403 registers) against 30,590 at 8.474 ns.
+   * - SRAM clock lead of 1.5 ns before the tree
+     - With ideal clocks the program-store reads missed by 0.42 ns at the
+       first placement, and placement's repair spent itself there although
+       the tree's SRAM branch mends them. The 1.2 tree led the registers by
+       1.71 to 1.78 ns at slow; 1.5 ns leaves the variation of the unshared
+       branches. Sign-off's constraints do not carry it.
+   * - routed setup repair margin of 0.30 ns
+     - 0.15 ns for the extraction's difference from sign-off, plus the
+       0.12 to 0.14 ns that the fill took from the select loop in the
+       grade's second run, where the loop ended at +0.079 ns with fill.
+   * - the router's power test from the grade's workload at 7.5 ns
+     - The same workload at the grade's clock (tests/grade_133).
+
+The run record of the grade (runs, 2026-12-25) gives each run's figures.
 
 RTL freeze
 ----------

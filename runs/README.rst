@@ -270,3 +270,43 @@ are ideal. Records of the runs are in the files named in the last column.
      - 38,918 (656,450)
      - 54.6%
      - 2026-12-25-release-1.2.rst
+   * - 133 MHz grade, first placement without the SRAM clock lead
+     - detailed placement
+     - -0.421 (P3; P0 -0.023)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-25-grade-133.rst
+   * - 133 MHz grade, run 1 (SRAM clock lead in placement)
+     - final database
+     - +0.416 (no fill), +0.311 (fill counted)
+     - 0
+     - +0.080 (fill counted)
+     - 36 tracks, none short
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-25-grade-133.rst
+   * - 133 MHz grade, run 2 (power test at the grade's workload)
+     - final database
+     - +0.219 (no fill), +0.079 (fill counted)
+     - 0
+     - +0.093 (fill counted)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-25-grade-133.rst
+   * - 133 MHz grade, runs 3 and 4 (routed setup margin 0.30 ns), ``d84a00f`` dev build
+     - whole sign-off of ``tsq_133``: 30 checks pass, ``record`` then recorded
+     - +0.384 (sign-off); +0.299 (fill counted, worse of grounded and floating)
+     - 0
+     - +0.075 fast, +0.271 slow (sign-off); +0.093 (fill counted)
+     - n/a
+     - 0
+     - 41,685 (684,843)
+     - 55.8%
+     - 2026-12-25-grade-133.rst

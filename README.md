@@ -1,7 +1,8 @@
 # Chatteris-TSQ
 
 Chatteris-TSQ is the unified vertex and fragment thread sequencer of a shader core, built as one
-hard block (`tsq`) on IHP SG13G2 at 118 MHz. It holds 64 resident quads in a flip-flop scoreboard,
+hard block (`tsq`) on IHP SG13G2 at 118 MHz, with a 133 MHz speed grade (`tsq_133`) of the same
+block for the same slot. It holds 64 resident quads in a flip-flop scoreboard,
 picks one ready quad per core cycle (fragment first, oldest first, with a programmable bound on
 vertex starvation), reads each quad's PC, stack and lane state from five two-port SRAMs, fetches
 its instruction from a 1,024-instruction program store in two single-port SRAMs, and issues one
@@ -36,10 +37,20 @@ own check) and then `signoff run --release` at both levels, each SIGNOFF PASS
 failed sign-off's DRC on two Metal5 fill boxes 0.41 um apart, which `ea74028` fixes. Power meets
 the recovery targets; cell count and cell area do not, and stay open (see Status).
 
+Release 1.3, which adds the 133 MHz grade `tsq_133` (`core_clk` at 7.5 ns on the updated kit, a
+whole implementation from synthesis to filled GDS), is **not declared**. The grade closes on the
+dev build of commit `d84a00f`: its whole sign-off passed 30 checks, and its `record` check,
+which needs the grade's row in `runs/signoff.csv`, was then recorded (`runs/2026-12-25-grade-133.rst`).
+The clean `make signoff` of all three levels and the `--release` runs are still open (see Status).
+
 ## Targets
 
-Figures are from one `make signoff` in a clean checkout of commit `ea74028` with an empty
-`build/` (`runs/2026-12-25-release-1.2.rst`), which rebuilt both levels to their filled GDS and
+Figures of the 118 MHz levels are from one `make signoff` in a clean checkout of commit `ea74028`
+with an empty `build/` (`runs/2026-12-25-release-1.2.rst`); the flow of later commits rebuilds
+them to the same DEFs. Figures of the 133 MHz grade (`signoff/tsq_133.toml`, required values of
+its own where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns) are from
+its whole sign-off on the dev build of commit `d84a00f` (`runs/2026-12-25-grade-133.rst`); its
+power, cells and area are reported, not targeted. The clean run rebuilt both 118 MHz levels to their filled GDS and
 ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
 kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
 leaves the fill out; the rows marked "fill counted" come from the flow's final reports, which
@@ -47,30 +58,30 @@ count the fill once as grounded wiring and once as floating metal, and `make che
 holds the worse of the two to the targets in its place (`signoff/pending`, row `fill_timing`, a
 tool item).
 
-| Target | Required | Closed design | ECO, updated kit | Source |
-|---|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.475 ns | +1.133 ns | sign-off slack, both modes, no fill |
-| Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +1.322 ns | +1.053 ns | `make check-fill-timing`, both modes |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.066 ns fast, +0.238 ns slow | +0.067 ns fast, +0.242 ns slow | sign-off slack, no fill |
-| Hold at the fast corner with the fill counted | >= 0 | +0.068 ns | +0.069 ns | `make check-fill-timing` |
-| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | sign-off slack |
-| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.164 ns | met, port skew 0.172 ns | sign-off sdc, slack, clocks |
-| Data transitions | <= 0.75 ns | met, with and without fill | met, with and without fill | sign-off electrical, `make check-fill-timing` |
-| Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
-| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | sign-off bench, `FIGURE issue_rate` |
+| Target | Required | Closed design | ECO, updated kit | 133 MHz grade (dev build) | Source |
+|---|---|---|---|---|---|
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.475 ns | +1.133 ns | +0.384 ns at 7.5 ns | sign-off slack, both modes, no fill |
+| Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +1.322 ns | +1.053 ns | +0.299 ns | `make check-fill-timing`, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.066 ns fast, +0.238 ns slow | +0.067 ns fast, +0.242 ns slow | +0.075 ns fast, +0.271 ns slow | sign-off slack, no fill |
+| Hold at the fast corner with the fill counted | >= 0 | +0.068 ns | +0.069 ns | +0.093 ns | `make check-fill-timing` |
+| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | met (shift setup +2.214 ns) | sign-off slack |
+| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.164 ns | met, port skew 0.172 ns | met at 3.37, 3.01, 3.72 and 9 ns, port skew 0.114 ns | sign-off sdc, slack, clocks |
+| Data transitions | <= 0.75 ns | met, with and without fill | met, with and without fill | met, with and without fill | sign-off electrical, `make check-fill-timing` |
+| Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
+| Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | 1.0000 (locked bench; 1.0000 at 7.5 ns, `make bench-133`) | sign-off bench, `FIGURE issue_rate` |
 | Branching shader (reported only) | | 0.6912 | 0.6912 | sign-off bench, `FIGURE branch_rate` |
-| Starting utilization | 52% | 52.0% at the floorplan, 54.6% routed | 54.6% routed | outline report, sign-off placement |
-| Die area, outline frozen with the RTL | 2,401,400 to 2,401,600 um2 | 2,401,513 um2 | 2,401,513 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.083% at 20.57 mW | 0.085% at 20.78 mW | sign-off ir, fed at every TopMetal2 pin |
-| Power at the workload (recovery target) | <= 21.0 mW, ECO <= 21.2 mW | 20.57 mW | 20.78 mW | sign-off power |
-| Placed cells (recovery target) | <= 36,000 | 38,918, open | 38,918 | sign-off placement |
-| Standard-cell area (recovery target) | <= 620,000 um2 | 656,450 um2, open | 656,481 um2 | sign-off placement |
-| Hold buffers | < 8% of cell area | 0.80% (710 cells) | 0.80% | `make check-hold-buffers` |
-| Standard cells | about 31,000 | 30,590 after synthesis, 38,918 routed | 38,918 | sign-off size, placement |
-| Banned cells of the updated kit | none | 0 in every netlist | 0 | `make check-banned-cells`, `make eco-report` |
+| Starting utilization | 52% | 52.0% at the floorplan, 54.6% routed | 54.6% routed | 55.8% routed | outline report, sign-off placement |
+| Die area, outline frozen with the RTL | 2,401,400 to 2,401,600 um2 | 2,401,513 um2 | 2,401,513 um2 | 2,401,513 um2 | sign-off goals |
+| Static IR drop per rail | <= 3% | 0.083% at 20.57 mW | 0.085% at 20.78 mW | 0.076% at 22.67 mW | sign-off ir, fed at every TopMetal2 pin |
+| Power at the workload (recovery target) | <= 21.0 mW, ECO <= 21.2 mW | 20.57 mW | 20.78 mW | 22.67 mW at 7.5 ns (reported, no target) | sign-off power |
+| Placed cells (recovery target) | <= 36,000 | 38,918, open | 38,918 | 41,685 (reported) | sign-off placement |
+| Standard-cell area (recovery target) | <= 620,000 um2 | 656,450 um2, open | 656,481 um2 | 684,843 um2 (reported) | sign-off placement |
+| Hold buffers | < 8% of cell area | 0.80% (710 cells) | 0.80% | 1.98% (1,848 cells) | `make check-hold-buffers` |
+| Standard cells | about 31,000 | 30,590 after synthesis, 38,918 routed | 38,918 | 30,798 after synthesis, 41,685 routed | sign-off size, placement |
+| Banned cells of the updated kit | none | 0 in every netlist | 0 | 0 in every netlist | `make check-banned-cells`, `make eco-report` |
 | ECO changes | < 10% of instances | | 9 resized (0.02%) | `make eco-report` |
-| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
-| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.84%, Metal5 highest at 56.43% | pass, Metal2 45.84%, Metal5 56.43% | sign-off drc with density |
+| DRC, LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.84%, Metal5 highest at 56.43% | pass, Metal2 45.84%, Metal5 56.43% | pass, Metal2 lowest at 45.10%, Metal5 highest at 56.27% | sign-off drc with density |
 
 ## Status
 
@@ -87,7 +98,24 @@ release runs give SIGNOFF PASS at commit `ea74028`, with the fill-timing item op
 item. The accounting of cells, area, power and the clock tree against synthesis is
 `make accounting` (`runs/2026-12-24-recovery.rst`).
 
+The 133 MHz grade `tsq_133` closes in layout with the RTL unchanged: its own synthesis at 7.5 ns
+on the updated kit, placement timed with the SRAM clock lead of the tree, and a routed setup
+margin that counts the fill's loss on the select loop, its limiting path (+0.384 ns at sign-off,
++0.299 ns with the fill counted). Its whole sign-off on the dev build passed 30 checks, and the
+grade's own checks pass (floorplan and scan, scan shift, reset, hold buffers, banned cells,
+fill-counted timing, hand-off views). Its reset and crossing runs at 7.5 ns against 20 ns
+(`make bench-133`) pass, with the core reset at the grade's minimum of nine cycles; an eight-cycle
+reset broke nothing in simulation, and `tests/grade_133/README.rst` says why
+(`runs/2026-12-25-grade-133.rst`).
+
 Open:
+
+- Release 1.3 is not declared: the clean `make signoff` of all three levels from an empty `build/`
+  and the `--release` run of each level have not run yet. The grade's figures are from its dev
+  build.
+- The grade's select loop keeps +0.299 ns with the fill counted at 7.5 ns, its tree's latency is
+  2.98 ns at slow (2.54 ns at 118 MHz), and its hold buffers take 1.98% of the cell area (0.80% at
+  118 MHz), because the tree's SRAM lead is larger (2.13 to 2.21 ns at slow).
 
 - The recovery targets of cell count and cell area are missed (`signoff/pending`, rows
   `recovery_cells` and `recovery_area`): 38,918 cells and 656,450 um2 against 36,000 and
@@ -97,9 +125,11 @@ Open:
 - Sign-off's extraction reads no metal fill from the database (`signoff/pending`, row
   `fill_timing`, reason `tool:`). The own check `make check-fill-timing` stands in: it holds each
   level to the worse of the fill counted as grounded wiring and as floating metal (the router's
-  extraction), and gives worst setup +1.322 ns (closed design) and +1.053 ns (ECO), hold +0.068
-  and +0.069 ns, and no slew, capacitance or fanout violator. Coupling through floating fill
-  between two signal wires is counted only as capacitance to the fill.
+  extraction), and gives worst setup +1.322 ns (closed design), +1.053 ns (ECO) and +0.299 ns
+  (grade), hold +0.068, +0.069 and +0.093 ns, and no slew, capacitance or fanout violator. Tried
+  again on the grade: sign-off's SPEF totals 618.55 pF, the flow's without fill 618.6 pF, with the
+  fill 662.4 pF grounded and 655.8 pF floating. Coupling through floating fill between two signal
+  wires is counted only as capacitance to the fill.
 - The IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps.
 - Two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
   `runs/2026-12-24-mutants.rst` explains. `make proof-clock-gates` proves by k-induction, from
@@ -115,13 +145,16 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks, the floorplan and scan check, and the kit update's check, with the failing cases of it, of the ECO change report, of the fill-timing check and of the accounting |
+| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks, the floorplan and scan check, the kit update's check, the grade's runs at 7.5 ns, with the failing cases of them, of the ECO change report, of the fill-timing check and of the accounting |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
-| `make gds`, `make handoff` | clock trees, routing, GDS and the hand-off views of both levels |
+| `make gds`, `make handoff` | clock trees, routing, GDS, and the hand-off views of the three levels |
 | `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
-| `make signoff` | both levels from an empty `build/`, their views, their whole sign-off and the project's own checks on each |
+| `make signoff` | the three levels from an empty `build/`, their views, their whole sign-off and the project's own checks on each |
+| `make grade-place`, `make grade-final`, `make grade-gds` | the 133 MHz grade's stages in `build/flow_133/`, on the updated kit and its own constraints (any stage as `make grade-STAGE`) |
+| `make grade-path-classes CLASS_STAGE=...`, `make grade-clock-tree` | the grade's path classes of the timing budgets at a stage, and its clock tree at slow and fast (`make path-classes` and `make clock-tree` for the closed design) |
+| `make bench-133` | the grade's reset, crossing and workload runs at 7.5 ns against 20 ns (`make bench-133-fails` shows bad inputs refused) |
 | `make fill` | the filled GDS of both levels, the last stage of each (`make check-fill-fails` shows the fill check refusing a bad layout) |
-| `make check-fill-timing` | the final reports of both levels, with the fill counted as grounded and as floating, the worse held to zero slack and no violator (`make check-fill-timing-fails` shows it refusing bad reports); `make fill-endpoints` tabulates the worst endpoints of the three extractions |
+| `make check-fill-timing` | the final reports of the three levels, with the fill counted as grounded and as floating, the worse held to zero slack and no violator (`make check-fill-timing-fails` shows it refusing bad reports); `make fill-endpoints` tabulates the worst endpoints of the three extractions |
 | `make accounting` | cells, area, power and clock tree of a build against the synthesized netlist, by stage, reason and net class (`make accounting-fails` shows it refusing a cut netlist) |
 | `make fill-timing` | timing of a level with and without the fill of its GDS, grounded, per layer (`FILL_LEVEL=main` or `eco`); it exits 1 while the loss exceeds the setup margin, which is why the flow counts the fill |
 | `make vectors` | the testbench's vector files, from the reference model |
@@ -135,13 +168,13 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench, vector generator, model tests and test inputs |
+| `tb/`, `tests/` | testbench, vector generator, model tests and test inputs; the grade's runs in `tests/grade_133/` |
 | `model/` | cycle-accurate reference model and the Murphi models |
-| `constraints/` | SDC of the `func` and `shift` modes, and of the timing views |
+| `constraints/` | SDC of the `func` and `shift` modes and of the timing views, for the 118 MHz levels and the 133 MHz grade |
 | `flow/`, `scripts/` | layout stages, extraction at the RC corners, hand-off views, fill and checks |
 | `eco/` | the kit update, the ECO rounds and the instance-change report |
-| `views/` | committed hand-off views of both levels (abstract, resolved SDC, timing models), generated by `make handoff-views` |
+| `views/` | committed hand-off views of the three levels (abstract, resolved SDC, timing models), generated by `make handoff-views` |
 | `tools/` | the tool-specific make include, synthesis script and notes |
-| `signoff/` | sign-off configuration of both levels, locked limits and the pending list |
+| `signoff/` | sign-off configuration of the three levels, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and release note |
 | `runs/` | run records, their table and the recorded sign-off figures |
