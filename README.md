@@ -38,10 +38,11 @@ failed sign-off's DRC on two Metal5 fill boxes 0.41 um apart, which `ea74028` fi
 the recovery targets; cell count and cell area do not, and stay open (see Status).
 
 Release 1.3, which adds the 133 MHz grade `tsq_133` (`core_clk` at 7.5 ns on the updated kit, a
-whole implementation from synthesis to filled GDS), is **not declared**. The grade closes on the
-dev build of commit `d84a00f`: its whole sign-off passed 30 checks, and its `record` check,
-which needs the grade's row in `runs/signoff.csv`, was then recorded (`runs/2026-12-25-grade-133.rst`).
-The clean `make signoff` of all three levels and the `--release` runs are still open (see Status).
+whole implementation from synthesis to filled GDS), is **not declared yet**. Its candidate `7b08de2`
+passed `make signoff` from a clean checkout with an empty `build/`: all three levels SIGNOFF PASS
+with density on (31, 32 and 31 checks) and every own check, with the grade's figures equal to its
+dev build (`runs/2026-12-25-release-1.3.rst`, `runs/2026-12-25-grade-133.rst`). The `--release`
+runs of the three levels have not run (see Status).
 
 ## Targets
 
@@ -49,7 +50,8 @@ Figures of the 118 MHz levels are from one `make signoff` in a clean checkout of
 with an empty `build/` (`runs/2026-12-25-release-1.2.rst`); the flow of later commits rebuilds
 them to the same DEFs. Figures of the 133 MHz grade (`signoff/tsq_133.toml`, required values of
 its own where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns) are from
-its whole sign-off on the dev build of commit `d84a00f` (`runs/2026-12-25-grade-133.rst`); its
+its whole sign-off on the dev build of commit `d84a00f` (`runs/2026-12-25-grade-133.rst`), which
+the clean `make signoff` of candidate `7b08de2` repeated to the byte in its DEFs and passed; its
 power, cells and area are reported, not targeted. The clean run rebuilt both 118 MHz levels to their filled GDS and
 ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
 kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
@@ -101,8 +103,8 @@ item. The accounting of cells, area, power and the clock tree against synthesis 
 The 133 MHz grade `tsq_133` closes in layout with the RTL unchanged: its own synthesis at 7.5 ns
 on the updated kit, placement timed with the SRAM clock lead of the tree, and a routed setup
 margin that counts the fill's loss on the select loop, its limiting path (+0.384 ns at sign-off,
-+0.299 ns with the fill counted). Its whole sign-off on the dev build passed 30 checks, and the
-grade's own checks pass (floorplan and scan, scan shift, reset, hold buffers, banned cells,
++0.299 ns with the fill counted). Its whole sign-off passed on the clean build of candidate
+`7b08de2` (31 checks, density on), and the grade's own checks pass (floorplan and scan, scan shift, reset, hold buffers, banned cells,
 fill-counted timing, hand-off views). Its reset and crossing runs at 7.5 ns against 20 ns
 (`make bench-133`) pass, with the core reset at the grade's minimum of nine cycles; an eight-cycle
 reset broke nothing in simulation, and `tests/grade_133/README.rst` says why
@@ -110,9 +112,9 @@ reset broke nothing in simulation, and `tests/grade_133/README.rst` says why
 
 Open:
 
-- Release 1.3 is not declared: the clean `make signoff` of all three levels from an empty `build/`
-  and the `--release` run of each level have not run yet. The grade's figures are from its dev
-  build.
+- Release 1.3 is not declared: the clean `make signoff` of candidate `7b08de2` passed all three
+  levels, but the `--release` run of each level, the record runs of the 118 MHz levels on that
+  clean build and the release note have not run or been written yet.
 - The grade's select loop keeps +0.299 ns with the fill counted at 7.5 ns, its tree's latency is
   2.98 ns at slow (2.54 ns at 118 MHz), and its hold buffers take 1.98% of the cell area (0.80% at
   118 MHz), because the tree's SRAM lead is larger (2.13 to 2.21 ns at slow).
