@@ -1,5 +1,5 @@
-Clean rebuild of release 1.3's candidate
-========================================
+Clean rebuild and release runs of release 1.3
+=============================================
 
 Commit ``7b08de2`` was cloned into a new checkout with an empty ``build/``, and
 ``make signoff`` ran there on eight threads from 09:30. It rebuilt the three
@@ -58,9 +58,59 @@ fill counted +1.322, +1.053 and +0.299 ns; hold +0.068, +0.069 and
 56.27%. Its ``record`` check passed against the row recorded from the dev
 build, so its figures are those of its run record.
 
-Still to run
+Release runs
 ------------
 
-The ``--release`` run of each level, each with its own ``--out``, and the
-record runs of the 118 MHz levels on this clean build, have not run; release
-1.3 is not declared until they pass.
+In the same checkout, ``signoff run --release`` ran once for each level, one
+at a time, each with its own ``--out``::
+
+    signoff run signoff/tsq.toml --release --out build/signoff/release_tsq -j 8          (13:10 to 13:30)
+    PASS  lvs          12 of 12 items passed, 881 s
+    PASS  drc          3 of 3 items passed, 1180 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq: 31 passed; not applicable: frozen, levels, faults
+    signoff run signoff/tsq_eco.toml --release --out build/signoff/release_tsq_eco -j 8  (13:30 to 13:53)
+    PASS  lvs          12 of 12 items passed, 1090 s
+    PASS  drc          3 of 3 items passed, 1392 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_eco: 32 passed; not applicable: levels, faults
+    signoff run signoff/tsq_133.toml --release --out build/signoff/release_tsq_133 -j 8  (13:53 to 14:19)
+    PASS  lvs          12 of 12 items passed, 1172 s
+    PASS  drc          3 of 3 items passed, 1544 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_133: 31 passed; not applicable: frozen, levels, faults
+
+The release runs' figures equal those of the whole runs above: setup
++1.475, +1.133 and +0.384 ns, hold at fast +0.066, +0.067 and +0.075 ns,
+power 20.57, 20.78 and 22.67 mW. Their DRC notes that the kit's extra rules
+were not run, as for every release of over 10,000 cells.
+
+The ``fill_timing`` tool item was tried again on these runs: the closed
+design's typical SPEF from its release run totals 515.89 pF, the figure of
+release 1.2 and of the flow's extraction without the fill; sign-off is at
+version 1.6d, as in the earlier trials.
+
+Record
+------
+
+Then ``runs/signoff.csv`` was recorded anew for the three levels on the same
+clean build, one level at a time (14:23 to 14:48)::
+
+    signoff run signoff/NAME.toml --only bench,placement,exceptions,slack,constrained,sdc,power,size,routing --record --out build/signoff/record_NAME -j 8
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Sign-off refuses ``--release`` together with ``--record``, so the record has
+runs of its own. The file came out byte for byte as committed, for all three
+levels: the rows of the 118 MHz levels (recorded on release 1.2's dev build)
+and the grade's (recorded on its dev build) hold the clean build's figures.
+
+The grade's ``sdc`` check, here and in the whole and release runs, passes
+with a note: "the design's flow.sdc names constraints/tsq_func.sdc, which the
+main [[mode]] does not list". The three levels share the design description,
+whose flow constraints and first clock are those of the 118 MHz levels; the
+grade's configuration lists its own constraints for both modes, and those are
+what its flow read. Sign-off's bench therefore runs the grade's RTL at
+8.474 ns, the locked bench's period; the runs at 7.5 ns are those of
+``make bench-133``.
+
+Commit ``7b08de2`` is release 1.3 (``doc/release-1.3.rst``).

@@ -310,8 +310,8 @@ are ideal. Records of the runs are in the files named in the last column.
      - 41,685 (684,843)
      - 55.8%
      - 2026-12-25-grade-133.rst
-   * - clean rebuild of ``7b08de2``, release 1.3 candidate
-     - three levels SIGNOFF PASS, whole runs, own checks pass; release runs not run
+   * - clean rebuild and release runs of ``7b08de2``, release 1.3
+     - three levels SIGNOFF PASS, whole and release runs, own checks pass
      - +1.475, +1.133, +0.384 (sign-off); +1.322, +1.053, +0.299 (fill counted)
      - 0
      - +0.066, +0.067, +0.075 (sign-off); +0.068, +0.069, +0.093 (fill counted)

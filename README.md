@@ -38,29 +38,29 @@ failed sign-off's DRC on two Metal5 fill boxes 0.41 um apart, which `ea74028` fi
 the recovery targets; cell count and cell area do not, and stay open (see Status).
 
 Release 1.3, which adds the 133 MHz grade `tsq_133` (`core_clk` at 7.5 ns on the updated kit, a
-whole implementation from synthesis to filled GDS), is **not declared yet**. Its candidate `7b08de2`
-passed `make signoff` from a clean checkout with an empty `build/`: all three levels SIGNOFF PASS
-with density on (31, 32 and 31 checks) and every own check, with the grade's figures equal to its
-dev build (`runs/2026-12-25-release-1.3.rst`, `runs/2026-12-25-grade-133.rst`). The `--release`
-runs of the three levels have not run (see Status).
+whole implementation from synthesis to filled GDS), is commit `7b08de2`. A clean checkout of it
+with an empty `build/` passed `make signoff` (all three levels SIGNOFF PASS with density on, 31,
+32 and 31 checks, and every own check) and then `signoff run --release` at each of the three
+levels, each SIGNOFF PASS (`doc/release-1.3.rst`, `runs/2026-12-25-release-1.3.rst`). The closed
+design and its ECO rebuild to release 1.2's DEFs byte for byte and keep their figures.
 
 ## Targets
 
-Figures of the 118 MHz levels are from one `make signoff` in a clean checkout of commit `ea74028`
-with an empty `build/` (`runs/2026-12-25-release-1.2.rst`); the flow of later commits rebuilds
-them to the same DEFs. Figures of the 133 MHz grade (`signoff/tsq_133.toml`, required values of
-its own where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns) are from
-its whole sign-off on the dev build of commit `d84a00f` (`runs/2026-12-25-grade-133.rst`), which
-the clean `make signoff` of candidate `7b08de2` repeated to the byte in its DEFs and passed; its
-power, cells and area are reported, not targeted. The clean run rebuilt both 118 MHz levels to their filled GDS and
-ran the whole sign-off of each: the closed design (`signoff/tsq.toml`) and its ECO at the late
-kit update (`signoff/tsq_eco.toml`). Sign-off's extraction reads no metal fill, so its slack
+Figures of the three levels are from one `make signoff` in a clean checkout of commit `7b08de2`
+(release 1.3) with an empty `build/`, and its release runs gave the same
+(`runs/2026-12-25-release-1.3.rst`). The 118 MHz levels' DEFs and figures there equal release
+1.2's (`ea74028`). The 133 MHz grade (`signoff/tsq_133.toml`) has required values of its own
+where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns; its power,
+cells and area are reported, not targeted, and its run record is `runs/2026-12-25-grade-133.rst`.
+The clean run rebuilt the three levels to their filled GDS and ran the whole sign-off of each: the
+closed design (`signoff/tsq.toml`), its ECO at the late kit update (`signoff/tsq_eco.toml`) and
+the grade. Sign-off's extraction reads no metal fill, so its slack
 leaves the fill out; the rows marked "fill counted" come from the flow's final reports, which
 count the fill once as grounded wiring and once as floating metal, and `make check-fill-timing`
 holds the worse of the two to the targets in its place (`signoff/pending`, row `fill_timing`, a
 tool item).
 
-| Target | Required | Closed design | ECO, updated kit | 133 MHz grade (dev build) | Source |
+| Target | Required | Closed design | ECO, updated kit | 133 MHz grade | Source |
 |---|---|---|---|---|---|
 | Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.475 ns | +1.133 ns | +0.384 ns at 7.5 ns | sign-off slack, both modes, no fill |
 | Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +1.322 ns | +1.053 ns | +0.299 ns | `make check-fill-timing`, both modes |
@@ -94,16 +94,16 @@ synthesized and final netlists), coverage (100% lines, 98.3% branches), mutants 
 in the GDS and in the database with the density rules on, a last repair round on each level that
 counts the fill, timing with the fill both grounded and floating, flow timing that agrees with
 sign-off within 0.01 ns on the worst endpoints, the ECO at the updated kit (nine resized cells),
-the hand-off views of both levels with their checks (`make handoff`, `make handoff-check`), and
-the recovery of power (20.57 mW, 21.57 in release 1.1). Both levels are signed off: whole and
-release runs give SIGNOFF PASS at commit `ea74028`, with the fill-timing item open as a tool
-item. The accounting of cells, area, power and the clock tree against synthesis is
+the hand-off views of the three levels with their checks (`make handoff`, `make handoff-check`), and
+the recovery of power (20.57 mW, 21.57 in release 1.1). The three levels are signed off: whole and
+release runs give SIGNOFF PASS at commit `7b08de2` (release 1.3), with the fill-timing item open
+as a tool item. The accounting of cells, area, power and the clock tree against synthesis is
 `make accounting` (`runs/2026-12-24-recovery.rst`).
 
 The 133 MHz grade `tsq_133` closes in layout with the RTL unchanged: its own synthesis at 7.5 ns
 on the updated kit, placement timed with the SRAM clock lead of the tree, and a routed setup
 margin that counts the fill's loss on the select loop, its limiting path (+0.384 ns at sign-off,
-+0.299 ns with the fill counted). Its whole sign-off passed on the clean build of candidate
++0.299 ns with the fill counted). Its whole sign-off and release run passed on the clean build of
 `7b08de2` (31 checks, density on), and the grade's own checks pass (floorplan and scan, scan shift, reset, hold buffers, banned cells,
 fill-counted timing, hand-off views). Its reset and crossing runs at 7.5 ns against 20 ns
 (`make bench-133`) pass, with the core reset at the grade's minimum of nine cycles; an eight-cycle
@@ -112,13 +112,9 @@ reset broke nothing in simulation, and `tests/grade_133/README.rst` says why
 
 Open:
 
-- Release 1.3 is not declared: the clean `make signoff` of candidate `7b08de2` passed all three
-  levels, but the `--release` run of each level, the record runs of the 118 MHz levels on that
-  clean build and the release note have not run or been written yet.
 - The grade's select loop keeps +0.299 ns with the fill counted at 7.5 ns, its tree's latency is
   2.98 ns at slow (2.54 ns at 118 MHz), and its hold buffers take 1.98% of the cell area (0.80% at
   118 MHz), because the tree's SRAM lead is larger (2.13 to 2.21 ns at slow).
-
 - The recovery targets of cell count and cell area are missed (`signoff/pending`, rows
   `recovery_cells` and `recovery_area`): 38,918 cells and 656,450 um2 against 36,000 and
   620,000, down from 41,000 and 687,257. Three attempts missed them; the kit's fanout limit of 8
@@ -139,6 +135,10 @@ Open:
   (`runs/2026-12-24-clock-gate-proof.rst`).
 - The SRAMs are black boxes to DRC and LVS, and no LVS reads the fill layers.
 - Sign-off's rtl check settles six compare points by random simulation, not by proof.
+- The three levels share one design description (`design.json`), whose flow constraints and first
+  clock are the 118 MHz ones: sign-off's `sdc` check of the grade passes with a note that they are
+  not its main mode's, and sign-off's bench runs the grade's RTL at 8.474 ns; the grade's runs at
+  7.5 ns against 20 ns are `make bench-133`.
 
 ## Use
 
