@@ -136,7 +136,8 @@ $(FLOORPLAN): $(call hashed,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tc
 
 # timing-driven global placement
 global-place: $(GLOBAL_PLACE)
-$(GLOBAL_PLACE): $(call hashed,$(FLOORPLAN) flow/global_place.tcl flow/share_ties.tcl $(LAYOUT_SETUP) $(ROUTER_HOOKS))
+$(GLOBAL_PLACE): $(call hashed,$(FLOORPLAN) flow/global_place.tcl flow/share_ties.tcl flow/spare_points.py flow/spares.tcl \
+	$(LAYOUT_SETUP) $(ROUTER_HOOKS))
 	$(PNR) -log $(FLOW_DIR)/3_1_global_place.log flow/global_place.tcl
 	python3 flow/cell_counts.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_DIR)/3_1_global_place.v > $(REPORTS)/3_1_global_place.cells
 
@@ -261,6 +262,33 @@ $(PICTURES)/fill_detail.png: $(GDS) scripts/fill_picture.py
 	$(PYTHON_EXE) scripts/fill_picture.py --gds $(GDS) --lyp $(PLATFORM)/sg13g2.lyp --out $@ --window 900 300 60
 	@test -s $@
 fill-picture: $(PICTURES)/fill_detail.png
+
+# spare cells: every register within 150 um of a cluster, and the spares within 2% of the cell area
+# SPARE_DEF names the level's DEF, for example $(FLOW_DIR)/6_final.def at sign-off.
+.PHONY: spare-distance spare-distance-fails spare-picture
+SPARE_DEF ?= $(FLOW_DIR)/3_3_placed.def
+spare-distance: $(SPARE_DEF)
+	@mkdir -p $(REPORTS)
+	python3 scripts/spare_distance.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
+		--out $(REPORTS)/$(notdir $(basename $(SPARE_DEF)))_spare_distance.txt
+
+# a register 500 um from the only cluster, and a design without spares, must both be refused
+spare_refused = python3 scripts/spare_distance.py --def tests/cases/spares_bad/$(1).def $(addprefix --lef ,$(CELL_LEFS)) \
+	> $(FLOW_DIR)/spare_distance_$(1).log 2>&1; status=$$?; grep -E '^FAIL' $(FLOW_DIR)/spare_distance_$(1).log; \
+	if [ $$status -eq 1 ] && grep -q -F $(2) $(FLOW_DIR)/spare_distance_$(1).log; then echo "$(1): refused"; \
+	else echo "$(1): not refused (exit $$status)"; exit 1; fi
+spare-distance-fails:
+	@mkdir -p $(FLOW_DIR)
+	@$(call spare_refused,far,'worst u_far.state$$_DFF_P_ at 503.8 um')
+	@$(call spare_refused,none,'FAIL no spare cell')
+
+# the spare clusters over the placement of the level
+spare-picture: $(PICTURES)/spares.png
+$(PICTURES)/spares.png: $(SPARE_DEF) scripts/spare_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(SPARE_DEF) PNG=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/spare_picture.tcl > $(PICTURES)/spares.log 2>&1
+	@test -s $@
 
 # path classes of the specification's timing budgets (select loop, P2, P3, SRAM inputs, ports) at
 # the slow corner: CLASS_STAGE names the stage, with extracted wires from the routed stages on
@@ -423,7 +451,7 @@ signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails \
-	bench-133 bench-133-fails
+	bench-133 bench-133-fails spare-distance-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -15,7 +15,8 @@ proc constant_loads {net value} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        # a spare buffer or inverter is a load like any other spare gate
+        if {![string match spare_* [$inst getName]] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
             set next [expr {[string match sg13g2_inv_* $master] ? 1 - $value : $value}]
             lappend cells $inst
             foreach output [$inst getITerms] {

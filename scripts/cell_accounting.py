@@ -19,6 +19,7 @@ LATCH = re.compile(r"sg13g2_dl[hl]")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 MACRO = re.compile(r"RM_IHPSG13_")
 TIE = re.compile(r"sg13g2_tie")
+SPARE = re.compile(r"spare_\d+_")
 ANONYMOUS = re.compile(r"_\d+_$")
 BROADCAST_FANOUT = 32
 
@@ -26,6 +27,7 @@ BROADCAST_FANOUT = 32
 # A rebuffer name is given both by the timing-driven passes of global placement, which buffer for
 # electrical limits, and by setup repair; the stage decides which.
 PREFIXES = [
+    (r"spare_\d+_", "spare_", "spare"),
     (r"FILLER_", "FILLER_", "fill"),
     (r"ANTENNA_", "ANTENNA_", "antenna"),
     (r"(TAP|PHY|WELLTAP)_", "TAP_", "tap"),
@@ -710,6 +712,8 @@ def stage_sections(stages, masters, synth, classes, logs, out):
                 master = netlist.instances[name][0]
                 root, special = trace_root(netlist, name, masters, synth, classes)
                 net_class = special if special else classes.classify(root)
+                if SPARE.match(name):
+                    root, net_class = None, "spare cells"
                 area = masters[master].area
                 if kind == "resized":
                     area -= masters[previous.instances[name][0]].area
@@ -813,7 +817,7 @@ def final_section(final, masters, synth, out):
     out.append(heading("Cells of the final netlist", "-"))
     groups = collections.OrderedDict((name, [0, 0.0]) for name in (
         "registers", "latches", "clock gates", "logic", "buffers buf_1", "buffers buf_2", "buffers buf_4",
-        "buffers buf_8", "buffers buf_16", "inverters", "ties", "clock-tree buffers", "hold buffers", "antenna",
+        "buffers buf_8", "buffers buf_16", "inverters", "ties", "clock-tree buffers", "hold buffers", "spare cells", "antenna",
         "fill", "decap", "SRAM macros"))
     for name, (master, _) in final.instances.items():
         group = cell_group(name, master)
@@ -825,12 +829,15 @@ def final_section(final, masters, synth, out):
             if group not in ("fill", "decap", "antenna", "SRAM macros")]
     rows.append(["standard cells without fill, decap, antenna", sum(c for c, _ in core), um2(sum(a for _, a in core))])
     out.append("Clock-tree buffers are the tree's own names (clkbuf, clkload, cts, sram_clock), hold buffers are "
-               "named hold, and the other buffers and inverters are counted by drive whatever placed them.\n\n")
+               "named hold, spare cells (spare names, their flops included) are a class of their own, and the other "
+               "buffers and inverters are counted by drive whatever placed them.\n\n")
     out.append(table(["Class", "Cells", "Area"], rows))
     return groups
 
 
 def cell_group(name, master):
+    if SPARE.match(name):
+        return "spare cells"
     if MACRO.match(master):
         return "SRAM macros"
     if master.startswith("sg13g2_fill"):
@@ -867,7 +874,7 @@ def power_section(path, report, final, out):
     sums = collections.OrderedDict((group, [0, 0.0, 0.0, 0.0]) for group in (
         "clock network: tree buffers", "clock network: clock gates", "sequential: registers", "sequential: latches",
         "combinational: logic", "combinational: added buffers and inverters", "combinational: hold buffers",
-        "combinational: ties", "macros", "physical"))
+        "combinational: ties", "sequential: spare flops", "combinational: spare gates", "macros", "physical"))
     seen = set()
     for number, line in enumerate(text[1:], 2):
         fields = line.split("\t")
@@ -902,7 +909,8 @@ def power_section(path, report, final, out):
                "the registers' clock pins cannot be split out of the per-instance table, so it stays with the "
                "sequential group. Added buffers and inverters are the others that the layout placed (repair and "
                "port buffers), hold buffers apart. Ties and the cells of synthesis that are not registers, latches or "
-               "clock gates count as combinational.\n\n")
+               "clock gates count as combinational, and the spare flops and gates go to the sequential and "
+               "combinational groups as spares.\n\n")
     out.append(table(["Group", "Cells", "Internal", "Switching", "Leakage", "Total"], rows))
     if report is not None:
         figures = report.get("figures", {})
@@ -925,6 +933,8 @@ def power_section(path, report, final, out):
 
 def power_group(name, master):
     group = cell_group(name, master)
+    if group == "spare cells":
+        return "sequential: spare flops" if REGISTER.match(master) else "combinational: spare gates"
     if group == "SRAM macros":
         return "macros"
     if group in ("fill", "decap", "antenna"):

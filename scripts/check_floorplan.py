@@ -303,10 +303,13 @@ def check_chains(design, failures):
             failures.append(f"chain {index}: clocks {sorted(str(c) for c in clocks)}, expected {clock} alone")
         if chain and re.search(r"\.stage1\b", chain[-1]):
             failures.append(f"chain {index} ends on the synchronizer first stage {chain[-1]}")
-        print(f"chain {index}: {len(chain)} registers on {','.join(sorted(str(c) for c in clocks))}")
+        spares = sum(1 for flop in chain if flop.startswith("spare_"))
+        print(f"chain {index}: {len(chain)} registers on {','.join(sorted(str(c) for c in clocks))}, {spares} of them spare")
     unchained = flops - chained
     if unchained:
         failures.append(f"scan: {len(unchained)} scan registers on no chain, such as {sorted(unchained)[0]}")
+    spare_flops = {name for name in flops if name.startswith("spare_")}
+    print(f"spare flops: {len(spare_flops)}, {len(spare_flops & chained)} on chains")
     plain = [name for name, master in masters.items() if re.match(r"sg13g2_df", master)]
     if plain:
         failures.append(f"scan: {len(plain)} registers without scan, such as {plain[0]}")

@@ -286,8 +286,10 @@ def main():
     for index, chain, polarity, clock in chains:
         first = chain[0] if chain else "-"
         last = chain[-1] if chain else "-"
-        print(f"chain {index} clock {clock} length {len(chain)} inverted {polarity} first {first} last {last}")
-    print(f"registers {len(registers)} chained {len(chained)}")
+        spares = sum(1 for instance in chain if instance.startswith("spare_"))
+        print(f"chain {index} clock {clock} length {len(chain)} spare {spares} inverted {polarity} first {first} last {last}")
+    spares = [name for name in registers if name.startswith("spare_")]
+    print(f"registers {len(registers)} chained {len(chained)}, of them spare {len(spares)}")
 
     if errors:
         for error in errors:
