@@ -7,6 +7,7 @@ export FLOW_DIR
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include eco/revision.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
@@ -46,7 +47,10 @@ SHIFT_SDC := constraints/tsq_shift.sdc
 LEVEL_KIT :=
 endif
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The grade is built from the revision's patched copy of the RTL (eco/revision.mk), named by its own
+# design description.
+DESIGN_JSON := $(if $(filter tsq_133,$(LEVEL_NAME)),design_133.json,design.json)
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC := constraints/tsq.sdc $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETUP := flow/setup.tcl flow/rc_corners.tcl $(SDC) $(LEVEL_KIT) $(FLOW_DIR)/level.txt
@@ -114,9 +118,9 @@ $(SYNTH_NETLIST): $(call hashed,$(RTL_FILES) $(SDC) $(LEVEL_KIT) tools/synth.tcl
 
 # the workload's port activity, which the router's power test reads in each stage from placement on
 # The grade's run is the workload at its own clock, from its own vectors (tests/grade_133).
-WORKLOAD_RUN := $(if $(filter tsq_133,$(LEVEL_NAME)),../grade_133/cases/workload,workload)
+WORKLOAD_RUN := $(if $(filter tsq_133,$(LEVEL_NAME)),../../$(REVISION_CASES_133)/workload,workload)
 WORKLOAD_PERIOD_NS := $(if $(filter tsq_133,$(LEVEL_NAME)),7.5,$(BENCH_PERIOD_NS))
-WORKLOAD_VECTORS := $(if $(filter tsq_133,$(LEVEL_NAME)),tests/grade_133/cases/workload.vec,tests/cases/workload.vec)
+WORKLOAD_VECTORS := $(if $(filter tsq_133,$(LEVEL_NAME)),$(REVISION_CASES_133)/workload.vec,tests/cases/workload.vec)
 $(WORKLOAD_VCD): $(call hashed,$(RTL_FILES) $(BENCH_FILES) $(WORKLOAD_VECTORS) flow/workload_ports.sv tools/bench.mk)
 	@mkdir -p $(FLOW_DIR)
 	$(WORKLOAD_SIM) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) flow/workload_ports.sv \
@@ -451,7 +455,7 @@ signoff-quick:
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails \
-	bench-133 bench-133-fails spare-distance-fails
+	bench-133 bench-133-fails revision-check revision-fails spare-distance-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

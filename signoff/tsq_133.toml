@@ -1,5 +1,5 @@
 include = "signoff/tsq_133.limits.toml"
-design = "design.json"
+design = "design_133.json"
 patience = 3
 
 # the delivered GDS, merged and filled
@@ -100,10 +100,7 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
-[power]
-# the workload at the grade's own clock, from the grade's vectors (tests/grade_133); the period
-# given here comes ahead of the one that sign-off adds, and the bench takes the first
-workload = "+test=../grade_133/cases/workload +period_ns=7.5"
+
 # clock-domain crossings and the asynchronous reset
 [[crossing]]
 scheme = "synchroniser"

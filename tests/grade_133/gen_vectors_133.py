@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Vector files of the 133 MHz grade: core_clk at 7.5 ns against fab_clk at 20 ns.
 
-The runs come from the reference model through the testbench's own harness and generator
-(tb/harness.py, tb/gen_vectors.py), which are imported and left unchanged. Only the core period
-and the minimum length of the core reset differ from the testbench's runs:
+The runs come from the reference model through the testbench's harness and generator, which are
+imported from the grade's source tree (--tree, the patched copy of the BOUND reset revision by
+default) and left unchanged. Only the core period and the minimum length of the core reset differ
+from the testbench's runs:
 
 - the core period is 7500 ps. The harness keeps it in the module constant CORE_PERIOD_PS, and the
   generator holds its own copy of that name (imported with "from harness import"), so both are set
@@ -23,9 +24,22 @@ import sys
 
 GRADE_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(GRADE_DIR))
-TB_DIR = os.path.join(ROOT, "tb")
-sys.path.insert(0, ROOT)
-sys.path.insert(0, TB_DIR)
+DEFAULT_TREE = os.path.join("build", "revision")
+
+
+def source_tree():
+    # the tree is needed before the imports below, so it is read ahead of the other options
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--tree", default=DEFAULT_TREE)
+    tree = os.path.join(ROOT, parser.parse_known_args()[0].tree)
+    if not os.path.isfile(os.path.join(tree, "tb", "gen_vectors.py")):
+        sys.exit(f"no generator in {tree}: make the patched copy first (make revision)")
+    return tree
+
+
+TREE = source_tree()
+sys.path.insert(0, TREE)
+sys.path.insert(0, os.path.join(TREE, "tb"))
 
 import gen_vectors  # noqa: E402
 import harness  # noqa: E402
@@ -214,12 +228,11 @@ def first_after(transfers):
     return None
 
 
-def run_reset_first_access(h):
-    """An access in the first cycle after each reset ends, at several phases of the two clocks."""
+def run_resets(h):
+    """The testbench's resets run, then an access in the first cycle after each reset ends, at several phases
+    of the two clocks."""
+    gen_vectors.run_resets(h)
     rng = h.random
-    vertex = gen_vectors.texture_shader(rng, 1)
-    fragment = gen_vectors.texture_shader(rng, 1)
-    gen_vectors.start(h, [(0x000, vertex), (0x020, fragment)], vtx_base=0x000, frag_base=0x020, bound=2)
     h.simd.texture_latency = lambda: 40
     window = [rng.getrandbits(64) for _ in range(2)]
     gen_vectors.store_window(h, 0x280, window)
@@ -264,8 +277,8 @@ def run_reset_first_access(h):
             raise RuntimeError("store access in the first fabric cycle after the fabric reset failed")
         h.note(f"fabric reset {phase}: store write with its address phase in fabric cycle {write.address_cycle}, "
                f"first after the release")
-        h.configure(vtx_base=0x000, frag_base=0x020, bound=2)
-        h.drain()
+        gen_vectors.enable_at_bound_reset(h, 0x000, 0x020)
+        gen_vectors.bound_passes(h, rng, 0x000, 0x020)
 
     # both resets together at their minimum lengths: the first store write after both end
     for phase in range(3):
@@ -281,25 +294,27 @@ def run_reset_first_access(h):
         if first is None or gen_vectors.read_window(h, 0x281, 1)[0] & 0xFFFFFFFF != new:
             raise RuntimeError("no store write reached the store after both resets")
         h.note(f"both resets {phase}: {first} store writes got ERROR before the first was taken")
-        h.configure(vtx_base=0x000, frag_base=0x020, bound=2)
+        gen_vectors.enable_at_bound_reset(h, 0x000, 0x020)
         gen_vectors.check_after_reset(h, rng, 0x020)
+        gen_vectors.bound_passes(h, rng, 0x000, 0x020)
 
 
-RUNS = {
-    "workload": (gen_vectors.run_workload, 1,
-                 "sustained fragment and vertex workload, issue rate (the testbench's workload run)"),
-    "resets": (gen_vectors.run_resets, 1,
-               "each reset alone, both together, minimum length, mid-traffic (the testbench's resets run)"),
+# the testbench's runs under their own names, with the grade's reset and crossing runs in place of its own
+RUNS = dict(gen_vectors.RUNS)
+RUNS.update({
+    "resets": (run_resets, 1, "each reset alone, both together, minimum length, mid-traffic, BOUND at its reset "
+                              "value, and an access in the first cycle after each reset ends"),
     "reset_core_crossing": (run_reset_core_crossing, 1, "core reset in each core cycle of crossing transfers"),
     "reset_fab_crossing": (run_reset_fab_crossing, 1, "fabric reset in each core cycle of crossing transfers"),
-    "reset_first_access": (run_reset_first_access, 1, "an access in the first cycle after each reset ends"),
-}
+})
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the vector files of the 133 MHz grade from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=os.path.join(GRADE_DIR, "cases"))
+    parser.add_argument("--tree", default=DEFAULT_TREE,
+                        help="source tree of the harness, generator and model, from the top of the repository")
+    parser.add_argument("--out", default=os.path.join(ROOT, DEFAULT_TREE, "cases_133"))
     parser.add_argument("--min-core-reset", type=int, default=GRADE_MIN_CORE_RESET,
                         help="core cycles of a minimum-length core reset (default: the grade's nine)")
     parser.add_argument("--allow-short-reset", action="store_true",

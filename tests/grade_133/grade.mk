@@ -1,17 +1,20 @@
 # Runs of the 133 MHz grade: core_clk at 7.5 ns against fab_clk at 20 ns, on the testbench
-# tb/tsq_tb.sv as it stands, with vectors from tests/grade_133/gen_vectors_133.py.
-# The bench reads tests/cases/NAME.vec; a run of the grade is selected as +test=../grade_133/cases/NAME,
-# which names tests/grade_133/cases/NAME.vec through that folder.
+# tb/tsq_tb.sv as it stands, on the patched RTL of the BOUND reset revision, with vectors that
+# tests/grade_133/gen_vectors_133.py writes from the patched model into build/revision/cases_133.
+# The bench reads tests/cases/NAME.vec; a run of the grade is selected as
+# +test=../../build/revision/cases_133/NAME, which names that file through the build folder.
 include tools/bench.mk
+include eco/revision.mk
 
 BENCH133_DIR := build/bench_133
 BENCH133_THREADS := 4
 BENCH133_PERIOD_NS := 7.5
-BENCH133_CASES := tests/grade_133/cases
-BENCH133_GEN := tests/grade_133/gen_vectors_133.py
-BENCH133_RUNS := workload resets reset_core_crossing reset_fab_crossing reset_first_access
+BENCH133_CASES := $(REVISION_CASES_133)
+BENCH133_TEST := ../../$(BENCH133_CASES)
+BENCH133_GEN := $(REVISION_GEN_133) --tree $(REVISION_DIR)
+BENCH133_RUNS := $(REVISION_RUNS)
 # both resets together at power-up from a random two-state start, one run for each seed
-BENCH133_RANDOM_RUNS := resets reset_first_access
+BENCH133_RANDOM_RUNS := resets
 BENCH133_SEEDS := 1 2 3
 BENCH133_TIMEOUT := timeout 900
 
@@ -21,9 +24,13 @@ BENCH133_KIT_MODELS := $(BENCH133_CELLS)/sg13g2_udp.v $(BENCH133_CELLS)/sg13g2_s
 	$(BENCH133_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BENCH133_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(BENCH133_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH133_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(BENCH133_SRAMS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v
-BENCH133_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH133_RTL := $(REVISION_RTL)
 BENCH133_BENCH := tb/tsq_tb.sv
-BENCH133_VECTORS := $(addprefix $(BENCH133_CASES)/,$(addsuffix .vec,$(BENCH133_RUNS)))
+BENCH133_VECTORS := $(REVISION_VECTORS_133)
+
+# a run name carries its seed: random_seed1 runs as +test=.../random +seed=1
+BENCH133_ARGS = case $$run in *_seed*) args="+test=$(BENCH133_TEST)/$${run%_seed*} +seed=$${run\#\#*_seed}";; \
+	*) args="+test=$(BENCH133_TEST)/$$run";; esac
 
 # the bench with the same options as the testbench's own Verilator build; $(1) is the folder, $(2) extra files
 define bench133_build
@@ -47,16 +54,15 @@ endef
 .PHONY: vectors-133 bench-133 bench-133-verilator bench-133-random bench-133-fourstate bench-133-fails \
 	bench-133-eight
 
-vectors-133:
-	python3 $(BENCH133_GEN) --out $(BENCH133_CASES)
+vectors-133: $(BENCH133_VECTORS)
 
 $(BENCH133_DIR)/verilator/Vtsq_tb: $(BENCH133_RTL) $(BENCH133_BENCH)
 	$(call bench133_build,$(BENCH133_DIR)/verilator,)
 
 bench-133-verilator: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 	@status=0; for run in $(BENCH133_RUNS); do \
-		start=$$(date +%s%N); \
-		$(call bench133_run,verilator $$run,$(BENCH133_DIR)/verilator/Vtsq_tb +test=../grade_133/cases/$$run \
+		start=$$(date +%s%N); $(BENCH133_ARGS); \
+		$(call bench133_run,verilator $$run,$(BENCH133_DIR)/verilator/Vtsq_tb $$args \
 			+period_ns=$(BENCH133_PERIOD_NS),$(BENCH133_DIR)/verilator/$$run.log); \
 		echo "  $$(grep -E '^cycles run' $(BENCH133_DIR)/verilator/$$run.log); $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	done; exit $$status
@@ -65,7 +71,7 @@ bench-133-verilator: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 bench-133-random: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 	@status=0; for run in $(BENCH133_RANDOM_RUNS); do for seed in $(BENCH133_SEEDS); do \
 		$(call bench133_run,verilator random start seed $$seed $$run,$(BENCH133_DIR)/verilator/Vtsq_tb \
-			+verilator+rand+reset+2 +verilator+seed+$$seed +test=../grade_133/cases/$$run \
+			+verilator+rand+reset+2 +verilator+seed+$$seed +test=$(BENCH133_TEST)/$$run \
 			+period_ns=$(BENCH133_PERIOD_NS),$(BENCH133_DIR)/verilator/$$run.random$$seed.log); \
 	done; done; exit $$status
 
@@ -73,9 +79,9 @@ bench-133-random: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 bench-133-fourstate: $(BENCH133_RTL) $(BENCH133_BENCH) $(BENCH133_VECTORS)
 	@mkdir -p $(BENCH133_DIR)/fourstate
 	@status=0; for run in $(BENCH133_RUNS); do \
-		start=$$(date +%s%N); \
+		start=$$(date +%s%N); $(BENCH133_ARGS); \
 		$(call bench133_run,four-state $$run,$(BENCH_FOURSTATE) $(BENCH133_KIT_MODELS) $(BENCH133_RTL) $(BENCH133_BENCH) \
-			+test=../grade_133/cases/$$run +period_ns=$(BENCH133_PERIOD_NS),$(BENCH133_DIR)/fourstate/$$run.log); \
+			$$args +period_ns=$(BENCH133_PERIOD_NS),$(BENCH133_DIR)/fourstate/$$run.log); \
 		echo "  $$(grep -E '^cycles run' $(BENCH133_DIR)/fourstate/$$run.log); $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	done; exit $$status
 
@@ -98,7 +104,7 @@ bench-133-fails: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 	if [ $$code -eq 1 ] && grep -q 'not longer than three fabric cycles' $(BENCH133_DIR)/fails/gen8.log \
 		&& [ ! -e $(BENCH133_DIR)/fails/resets.vec ]; then echo "eight-cycle core reset refused by the generator"; \
 	else echo "eight-cycle core reset not refused by the generator (exit $$code)"; exit 1; fi
-	@$(BENCH133_TIMEOUT) $(BENCH133_DIR)/verilator/Vtsq_tb +test=../grade_133/cases/resets +period_ns=8.474 \
+	@$(BENCH133_TIMEOUT) $(BENCH133_DIR)/verilator/Vtsq_tb +test=$(BENCH133_TEST)/resets +period_ns=8.474 \
 		> $(BENCH133_DIR)/fails/period.log 2>&1; grep -E 'vectors made for|^BENCH' $(BENCH133_DIR)/fails/period.log; \
 	if grep -q '^BENCH FAIL' $(BENCH133_DIR)/fails/period.log && grep -q 'vectors made for core 7500 ps' \
 		$(BENCH133_DIR)/fails/period.log; then echo "grade vectors at 8.474 ns refused"; \
@@ -122,7 +128,7 @@ bench-133-fails: $(BENCH133_DIR)/verilator/Vtsq_tb $(BENCH133_VECTORS)
 # build/, past the generator's reset rule) and the grade's nine-cycle vectors, each run on a build
 # of the bench with tests/grade_133/reset_watch.sv bound in, which counts the fabric cycles in which
 # the fabric side sees each core reset. Fails only if a run gives no verdict or no count.
-BENCH133_EIGHT_RUNS := resets reset_core_crossing reset_first_access
+BENCH133_EIGHT_RUNS := resets reset_core_crossing
 
 $(BENCH133_DIR)/watch/Vtsq_tb: $(BENCH133_RTL) $(BENCH133_BENCH) tests/grade_133/reset_watch.sv
 	$(call bench133_build,$(BENCH133_DIR)/watch,tests/grade_133/reset_watch.sv)
@@ -134,7 +140,7 @@ bench-133-eight: $(BENCH133_DIR)/watch/Vtsq_tb $(BENCH133_VECTORS)
 	@grep -E 'core resets of' $(BENCH133_DIR)/eight/gen.log
 	@status=0; for run in $(BENCH133_EIGHT_RUNS); do \
 		for length in 8 9; do \
-			if [ $$length = 8 ]; then test=../../$(BENCH133_DIR)/eight/$$run; else test=../grade_133/cases/$$run; fi; \
+			if [ $$length = 8 ]; then test=../../$(BENCH133_DIR)/eight/$$run; else test=$(BENCH133_TEST)/$$run; fi; \
 			log=$(BENCH133_DIR)/eight/$$run.$$length.log; \
 			$(BENCH133_TIMEOUT) $(BENCH133_DIR)/watch/Vtsq_tb +test=$$test +period_ns=$(BENCH133_PERIOD_NS) > $$log 2>&1; \
 			result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
