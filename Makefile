@@ -318,11 +318,12 @@ clock-tree: $(FINAL)
 		cat $(REPORTS)/clock_tree_$$corner.txt; \
 	done
 
-# hand-off views of the three levels
+# hand-off views of the four levels
 include flow/handoff.mk
 
 # the ECO at the updated kit, on the final database
 include eco/eco.mk
+include eco/metal.mk
 
 # metal and active fill of each level's GDS, and its effect on timing
 include flow/fill.mk
@@ -344,9 +345,32 @@ ci-flow: flow-checks equiv
 equiv: $(SCAN)
 	$(MAKE) -f tools/equiv.mk FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/3_2_scan.v RTL_FILES="$(RTL_FILES)" SLOTS=$(SLOTS)
 
-# sign-off's early checks on the placed design
-early: $(PLACED)
-	signoff run signoff/tsq.toml --early $(FLOW_DIR)/3_3_placed.def --out $(FLOW_DIR)/early -j $(THREADS)
+# sign-off's early checks: the closed design on its placed DEF, the other levels on their synthesized
+# netlists, two at a time, each in its own folder
+EARLY_RUNS := tsq:$(FLOW_DIR)/3_3_placed.def tsq_eco:$(SYNTH_NETLIST) tsq_133:$(GRADE_DIR)/1_synth.v \
+	tsq_metal:$(METAL_DIR)/1_synth.v
+early: $(PLACED) $(SYNTH_NETLIST) $(GRADE_DIR)/1_synth.v $(METAL_DIR)/1_synth.v
+	@mkdir -p build/signoff; status=0; running=0; \
+	for run in $(EARLY_RUNS); do \
+		level=$${run%%:*}; design=$${run#*:}; \
+		signoff run signoff/$$level.toml --early $$design --out build/signoff/early_$$level -j 4 \
+			> build/signoff/early_$$level.log 2>&1 & \
+		pids="$$pids $$!:$$level"; running=$$((running + 1)); \
+		if [ $$running -eq 2 ]; then \
+			for entry in $$pids; do wait $${entry%%:*} || { echo "$${entry#*:}: early check failed"; status=1; }; \
+				grep -E '^(FAIL|SIGNOFF)' build/signoff/early_$${entry#*:}.log; done; \
+			pids=; running=0; \
+		fi; \
+	done; \
+	for entry in $$pids; do wait $${entry%%:*} || { echo "$${entry#*:}: early check failed"; status=1; }; \
+		grep -E '^(FAIL|SIGNOFF)' build/signoff/early_$${entry#*:}.log; done; \
+	exit $$status
+
+# the grade's netlist comes from its own make call
+ifneq ($(LEVEL_NAME),tsq_133)
+$(GRADE_DIR)/1_synth.v: FORCE
+	+@$(MAKE) --no-print-directory grade-synth
+endif
 
 # floorplan and scan targets
 FLOORPLAN_CHECK_DEF ?= $(FLOW_DIR)/3_3_placed.def
@@ -363,13 +387,14 @@ check-floorplan-fails:
 	status=$$?; grep -E '^(FAIL|floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan refused"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
 
-# the whole sign-off of the three levels, and the project's own checks on each level's netlist and DEF
+# the whole sign-off of the four levels, and the project's own checks on each level's netlist and DEF
 # The checks are called as plain make, not $(MAKE): a recipe line that names $(MAKE) runs even
 # under make -n, which would start the whole sign-off on a dry run. The grade's layout is built by
 # its own make call first (make grade-gds grade-final), so that its stages keep their own folder.
 SIGNOFF_OUT := build/signoff/tsq
 SIGNOFF_ECO_OUT := build/signoff/tsq_eco
 SIGNOFF_GRADE_OUT := build/signoff/tsq_133
+SIGNOFF_METAL_OUT := build/signoff/tsq_metal
 MAIN_NETLISTS := $(SYNTH_NETLIST) $(FLOW_DIR)/3_3_placed.v $(FLOW_DIR)/4_2_cts.v $(FLOW_DIR)/5_2_route.v \
 	$(FLOW_DIR)/5_3_route_eco.v $(FLOW_DIR)/5_5_fill_repair.v $(FLOW_DIR)/6_final.v
 GRADE_NETLISTS := $(subst $(FLOW_DIR)/,$(GRADE_DIR)/,$(MAIN_NETLISTS))
@@ -377,25 +402,36 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	@status=0; \
 	make --no-print-directory grade-gds grade-final || status=1; \
 	make --no-print-directory eco-report > /dev/null || status=1; \
+	make --no-print-directory metal metal-gds metal-synth revision || status=1; \
 	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final_nofill --signoff $(SIGNOFF_OUT) || status=1; \
 	make --no-print-directory check-floorplan || status=1; \
+	make --no-print-directory spare-distance SPARE_DEF=$(FLOW_DIR)/6_final.def || status=1; \
 	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
 		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
 	signoff run signoff/tsq_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(ECO_DIR)/reports --stage tsq_eco_nofill --signoff $(SIGNOFF_ECO_OUT) || status=1; \
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/tsq_eco.def || status=1; \
+	make --no-print-directory spare-distance SPARE_DEF=$(ECO_DIR)/tsq_eco.def REPORTS=$(ECO_DIR)/reports || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_eco SCAN_NETLIST=$(ECO_DIR)/tsq_eco.v \
 		RESET_NETLIST=$(ECO_DIR)/tsq_eco.v HOLD_DESIGN=$(ECO_DIR)/tsq_eco.def BANNED_DESIGNS=$(ECO_DIR)/tsq_eco.v || status=1; \
 	cat $(ECO_DIR)/change_report.txt; \
 	signoff run signoff/tsq_133.toml --out $(SIGNOFF_GRADE_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(GRADE_DIR)/reports --stage 6_final_nofill --signoff $(SIGNOFF_GRADE_OUT) || status=1; \
 	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(GRADE_DIR)/6_final.def || status=1; \
-	make --no-print-directory checks CHECKS_DIR=build/checks_133 SCAN_NETLIST=$(GRADE_DIR)/6_final.v \
+	make --no-print-directory spare-distance SPARE_DEF=$(GRADE_DIR)/6_final.def REPORTS=$(GRADE_DIR)/reports || status=1; \
+	make --no-print-directory checks CHECKS_DIR=build/checks_133 SCAN_NETLIST=$(GRADE_DIR)/6_final.v CHECK_RTL="$(REVISION_RTL)" \
 		RESET_NETLIST=$(GRADE_DIR)/1_synth.v HOLD_DESIGN=$(GRADE_DIR)/6_final.def BANNED_DESIGNS="$(GRADE_NETLISTS)" || status=1; \
+	signoff run signoff/tsq_metal.toml --out $(SIGNOFF_METAL_OUT) -j $(THREADS) || status=1; \
+	python3 scripts/timing_agreement.py --reports $(METAL_DIR)/reports --stage tsq_metal_nofill --signoff $(SIGNOFF_METAL_OUT) || status=1; \
+	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(METAL).def || status=1; \
+	make --no-print-directory spare-distance SPARE_DEF=$(METAL).def REPORTS=$(METAL_DIR)/reports || status=1; \
+	make --no-print-directory checks CHECKS_DIR=build/checks_metal SCAN_NETLIST=$(METAL).v CHECK_RTL="$(REVISION_RTL)" \
+		RESET_NETLIST=$(METAL).v HOLD_DESIGN=$(METAL).def BANNED_DESIGNS=$(METAL).v || status=1; \
+	make --no-print-directory metal-report || status=1; \
 	make --no-print-directory check-fill-timing || status=1; \
-	if [ $$status -eq 0 ]; then echo "the three levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "the four levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
 
 # timing of each level's final stage with its metal fill counted, which sign-off's extraction leaves out
@@ -403,11 +439,12 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 # stage has the closed design's names under its own folder.
 .PHONY: check-fill-timing check-fill-timing-fails fill-endpoints
 GRADE_REPORTS := $(GRADE_DIR)/reports
-check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING) $(GRADE_REPORTS)/6_final_floating_shift.txt
+check-fill-timing: $(FINAL_FLOATING) $(ECO_FLOATING) $(GRADE_REPORTS)/6_final_floating_shift.txt $(METAL_FLOATING)
 	@status=0; \
 	python3 scripts/check_routed_timing.py --reports $(REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
 	python3 scripts/check_routed_timing.py --reports $(ECO_DIR)/reports --stage tsq_eco --floating tsq_eco_floating || status=1; \
 	python3 scripts/check_routed_timing.py --reports $(GRADE_REPORTS) --stage 6_final --floating 6_final_floating || status=1; \
+	python3 scripts/check_routed_timing.py --reports $(METAL_DIR)/reports --stage tsq_metal --floating tsq_metal_floating || status=1; \
 	exit $$status
 
 # the grade's reports come from its own make call (in that call the target is the flow's own)
@@ -451,11 +488,14 @@ check-fill-timing-fails:
 test:
 	python3 -m pytest -q tests
 
-signoff-quick:
+# the grade and the revision have design descriptions of their own, with their own vectors
+signoff-quick: revision
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
+	signoff run signoff/tsq_133.toml --only design,bench --out build/signoff/quick_133
+	signoff run signoff/tsq_metal.toml --only design,bench --out build/signoff/quick_metal
 
 ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails \
-	bench-133 bench-133-fails revision-check revision-fails spare-distance-fails
+	bench-133 bench-133-fails revision-check revision-fails spare-distance-fails metal-report-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

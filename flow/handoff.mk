@@ -1,4 +1,4 @@
-# hand-off views of the three levels
+# hand-off views of the four levels
 # Each level only reads what its own targets made (gds for the closed design; eco, eco-gds and
 # eco-report for the ECO), so a hand-off never starts a layout run. An input folder can be pointed at
 # a copy of an earlier run, for example HANDOFF_MAIN_IN=build/flow_e108a6e.
@@ -7,7 +7,8 @@ HANDOFF_MAIN_IN := $(FLOW_DIR)
 HANDOFF_ECO_IN := build/eco
 HANDOFF_ECO_KIT := build/kit_eco
 HANDOFF_GRADE_IN := $(GRADE_DIR)
-HANDOFF_LEVELS := tsq tsq_eco tsq_133
+HANDOFF_METAL_IN = $(METAL_DIR)
+HANDOFF_LEVELS := tsq tsq_eco tsq_133 tsq_metal
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CELL_LEFS := $(filter-out %/sg13g2_tech.lef,$(GDS_LEFS))
 HANDOFF_SCRIPTS := flow/handoff.mk flow/views.tcl tools/abstract.tcl flow/abstract_fill.py constraints/tsq_view.sdc $(SDC) \
@@ -31,11 +32,17 @@ HANDOFF_STEM_tsq_133 := 6_final
 HANDOFF_LIBERTY_tsq_133 := $(HANDOFF_ECO_KIT)/lib
 HANDOFF_TECH_tsq_133 := $(HANDOFF_ECO_KIT)/lef/sg13g2_tech.lef
 HANDOFF_EXTRA_tsq_133 :=
+HANDOFF_IN_tsq_metal = $(HANDOFF_METAL_IN)
+HANDOFF_STEM_tsq_metal := tsq_metal
+HANDOFF_LIBERTY_tsq_metal := $(HANDOFF_ECO_KIT)/lib
+HANDOFF_TECH_tsq_metal := $(HANDOFF_ECO_KIT)/lef/sg13g2_tech.lef
+HANDOFF_EXTRA_tsq_metal := metal_report.txt
 
 # each level's constraints, constraints/STEM_func.sdc, _shift.sdc and _view.sdc
 HANDOFF_SDC_tsq := tsq
 HANDOFF_SDC_tsq_eco := tsq
 HANDOFF_SDC_tsq_133 := tsq_133
+HANDOFF_SDC_tsq_metal := tsq
 
 # the level's files in its input folder, and each corner's SPEF: max RC at slow, min RC at fast
 handoff_in = $(HANDOFF_IN_$(1))/$(HANDOFF_STEM_$(1))
@@ -119,6 +126,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq_eco/$(corner).figures)
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq_133/$(corner).figures): \
 		$(HANDOFF_CHECKS)/tsq_133/%.figures: $(HANDOFF)/tsq_133/manifest.txt scripts/port_timing.tcl
 	$(call port_timing,tsq_133,$*)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/tsq_metal/$(corner).figures): \
+		$(HANDOFF_CHECKS)/tsq_metal/%.figures: $(HANDOFF)/tsq_metal/manifest.txt scripts/port_timing.tcl
+	$(call port_timing,tsq_metal,$*)
 
 # Every level is checked whole, each as plain make for the reason given at the sign-off target.
 handoff-check:
