@@ -149,3 +149,16 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave tells transfers from IDLE and BUSY by HTRANS[1] alone and handles NONSEQ and SEQ alike, so HTRANS[0] is never read"
 
+
+# hand-off views
+[[rebuilt]]
+committed = "views/tsq_metal/tsq.lef"
+built = "build/handoff/tsq_metal/tsq.lef"
+
+[[rebuilt]]
+committed = "views/tsq_metal/tsq_*.sdc"
+built = "build/handoff/tsq_metal/tsq_*.sdc"
+
+[[rebuilt]]
+committed = "views/tsq_metal/tsq_*.lib"
+built = "build/handoff/tsq_metal/tsq_*.lib"
