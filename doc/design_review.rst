@@ -9,7 +9,9 @@ specification was written. Row R17 is a fault of the plan that the first
 global route showed. Rows R18 to R20 are faults of the flow that the closure
 of the late kit update showed, and R21 to R23 faults of the delivered layout
 found after release 1.0. Rows G1 to G6 come from the review of the plan for
-the 133 MHz grade (level ``tsq_133``). The last column names the testbench run (``+test=``
+the 133 MHz grade (level ``tsq_133``), and rows M1 to M9 from the review of
+the plan for the spare cells and the metal-only revision (level
+``tsq_metal``). The last column names the testbench run (``+test=``
 plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
 
 .. list-table::
@@ -287,9 +289,8 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
        changing the locked bench files. An eight-cycle reset broke nothing
        in those runs (the fabric side saw each for exactly three cycles),
        which the grade's run notes explain.
-     - ``make bench-133`` (resets, reset_core_crossing, reset_fab_crossing,
-       reset_first_access, random starts, workload) and
-       ``make bench-133-fails``
+     - ``make bench-133`` (the twelve runs at 7.5 ns, the first-access
+       steps inside ``resets``, random starts) and ``make bench-133-fails``
    * - G6
      - The plan took SRAM enable setup as 0.45 ns; the slow Liberty gives
        0.45 to 0.61 ns at the design's slews and 0.97 ns at the pins'
@@ -298,3 +299,91 @@ plusarg of ``tb/tsq_tb.sv``), model or flow run that covers the row.
      - The grade's budgets quote the Liberty tables at the design's slews.
      - P2 and SRAM-input endpoints in the grade's path classes of the final
        layout
+   * - M1
+     - The plan tied the spare flops' clocks low and left them out of the
+       scan chains. About 48 such flops on the placed DEF are unclocked
+       registers, so the constraint check of the early run fails, and the
+       floorplan and scan check finds 48 scan registers on no chain, on
+       every level.
+     - serious
+     - Spare flops are ``sg13g2_sdfrbpq_1`` with D tied low, clocked by the
+       tree of their region's clock and stitched into that clock's chains by
+       location. They are not dont_touch.
+     - ``make early`` and ``make check-floorplan`` in CI; sign-off's
+       constrained check and ``make checks`` (scan shift through every
+       chain) on each level
+   * - M2
+     - The plan made bit 2 of ``BOUND`` with a spare set-and-reset flop or
+       by inverting the old flop with two spare inverters. The set-and-reset
+       flop is dont_use in every corner, and synthesis of the patched RTL
+       stores the bit's complement, so neither form pairs with both the
+       resynthesized netlist (equiv) and a patched RTL whose register resets
+       to 1 (rtl).
+     - serious
+     - The patch keeps bit 2 as its complement in a register that resets to
+       zero, with an inverter on its output. The layout adds two spare
+       inverters, on D and on Q. No set flop is in the spare mix.
+     - sign-off equiv and rtl on ``tsq_metal``; the four-state reset check
+       and scan shift on its netlist
+   * - M3
+     - The bench takes twelve runs at most. A description with the locked
+       twelve plus a new run fails the design check, for the revision and
+       for the grade with its first-access run.
+     - serious
+     - Twelve runs in each description. The revision's change is shown
+       inside the ``resets`` run, and the grade's 7.5 ns vectors take the
+       locked runs' names, with its first-access steps inside its
+       ``resets`` run.
+     - sign-off design and bench on ``tsq_133`` and ``tsq_metal``
+   * - M4
+     - A regular grid of about 40 clusters cannot keep every register
+       within 150 um. The cluster is 203.2 um2, and with the built
+       floorplan no grid offset reaches every free row, since the fetch
+       channel's middle lay up to 290 um from a cluster.
+     - moderate
+     - Clusters are placed from the register positions of global
+       placement, with the fetch channel and the lane-pair channels covered
+       on purpose, and legalized by detailed placement.
+     - the spare distance report on each level's final layout
+   * - M5
+     - The grade is laid out again but kept ``BOUND`` at 0, so the 118 MHz
+       revision and the 133 MHz grade for the same SoC slot would reset to
+       opposite arbitration orders.
+     - moderate
+     - The grade is synthesized from the patched RTL, with its bench
+       regenerated from the patched model. The closed design and the ECO
+       level stay on the frozen RTL.
+     - the ``resets`` run of ``tsq_133`` at 7.5 ns; sign-off bench on
+       ``tsq_133``
+   * - M6
+     - The check "at most four fragment picks pass a ready vertex quad"
+       also holds on the released RTL, where none pass.
+     - minor
+     - Exactly four pass before the vertex quad is picked, and ``BOUND``
+       reads 4. The run fails on the released RTL.
+     - the revision's ``resets`` run on the released RTL, which must fail,
+       in CI
+   * - M7
+     - The plan said that launch readies stay low until the configuration
+       arrives after every reset. After a fabric reset alone the core keeps
+       its configuration until the resend, which carries ``CTRL.enable`` at
+       0.
+     - minor
+     - The plan and the specification state both cases.
+     - the revision's ``resets`` run, after a fabric reset alone
+   * - M8
+     - Spares cannot be put on free sites after global placement, where
+       cells overlap, and a third of them land in the grade's select region,
+       which keeps only +0.30 ns with the fill counted.
+     - minor
+     - Spares are put at chosen points after global placement and legalized
+       by detailed placement. The grade's first placement is held to the P0
+       rule again.
+     - the grade's first placement, with its P0 slack reported
+   * - M9
+     - The revision adds about 60 to 65 minutes to ``make signoff``, not 50,
+       since the ECO level's DRC alone took 48 minutes.
+     - minor
+     - The time is corrected. A clean run of the four levels still fits a
+       session, with the release runs in the next.
+     - the clean ``make signoff`` of release 1.4

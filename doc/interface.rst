@@ -338,7 +338,23 @@ gets a two-cycle ERROR response.
      - R/W
      - Reads 0; writes are ignored.
 
-Every register resets to zero with ``fab_rst_n``. Fields not listed read 0.
+Every register resets to zero with ``fab_rst_n``, except ``BOUND`` at the
+levels that carry the BOUND reset revision, which stores bit 2 of ``BOUND``
+inverted where software cannot see it. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - ``BOUND`` after ``fab_rst_n``
+   * - ``tsq``, ``tsq_eco``
+     - frozen RTL
+     - 0
+   * - ``tsq_metal``, ``tsq_133``
+     - BOUND reset revision
+     - 4
+
 Register accesses take no wait state, and a read right after a write returns
 the written value. ``ahb_hrdata`` is zero except in the last cycle of a read's
 data phase. A write to ``ERROR`` and an error arriving at the same edge leave
@@ -417,12 +433,16 @@ reset and resends or drops what the reset broke.
      - The core takes the reset at the second ``core_clk`` edge after
        ``core_rst_n`` falls and leaves it at the second edge after it rises.
        All quads are dropped, the launch links stop accepting, and
-       ``issue_valid`` falls. The program store keeps its contents. After
-       the reset the fabric side sends the configuration again, and the
-       launch links accept quads once it has arrived. A program-store access
-       in progress ends with ERROR.
+       ``issue_valid`` falls. The program store keeps its contents. The
+       core's copy of the configuration is cleared. After the reset the
+       fabric side sends the configuration again, and the launch readies stay
+       low until it has arrived, and then rise only if it carries
+       ``CTRL.enable`` at 1. A program-store access in progress ends with
+       ERROR.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles, both clocks running
-     - The registers return to zero, and the zero configuration is sent to
-       the core after the reset, which stops launches (``CTRL.enable`` = 0).
-       Resident quads run on. ``ERROR`` and ``STATUS`` clear.
+     - The registers return to their reset values. The core keeps its
+       configuration until the fabric side sends it again after the reset,
+       with ``CTRL.enable`` at 0, which stops launches until software sets
+       it, and ``BOUND`` at its reset value. Resident quads run on.
+       ``ERROR`` and ``STATUS`` clear.

@@ -475,6 +475,12 @@ The core reset is also the reset of the SIMD and the texture path (an
 integration rule), so no response to an operation issued before it arrives
 after it. The program store keeps its contents.
 
+The core reset clears the core's copy of the configuration. The launch
+readies then stay low until the configuration that the fabric side sends after
+the reset has arrived, and rise only if it carries ``CTRL.enable`` at 1. The
+core takes ``BOUND`` only from these transfers, so the fabric register alone
+sets the bound after any reset.
+
 **Fabric reset.** ``fab_rst_n`` is the AHB reset. Its assertion is
 asynchronous and its release is synchronous to ``fab_clk`` by the bus's own
 rule, so the fabric side uses it directly, and an access in the first cycle
@@ -484,9 +490,15 @@ running. A program-store access that the core has taken completes within
 seven core cycles of the request, so it is done before the fabric can raise
 a new request, and the held data cannot change under it.
 
-After a fabric reset, the zero configuration reaches the core, launches stop
-(``CTRL.enable`` is 0), and fresh slots that are still resident take PC 0 at
-their first pick. Resident quads run on.
+A fabric reset leaves the core's configuration as it was until the
+configuration is sent again after the release. That transfer carries the
+registers' reset values: ``CTRL.enable`` at 0, so launches stop until software
+sets it, both base registers at 0, so fresh slots that are still resident take
+PC 0 at their first pick, and ``BOUND`` at its reset value. Resident quads run
+on. ``BOUND`` resets to 0 at the levels ``tsq`` and ``tsq_eco``, which carry
+the frozen RTL, and to 4 at ``tsq_metal`` and ``tsq_133``, which carry the
+BOUND reset revision. At 4, software that enables launches without writing
+``BOUND`` lets at most four fragment picks pass a ready vertex quad.
 
 **Clock gating.** Every register group with a common enable (each age-matrix
 row, each slot's state, each pipeline stage, the issue register, the
@@ -623,6 +635,126 @@ sides reaches a third of the 36 mV budget (3% of 1.2 V) at a strap pitch of
 about 610 um, and a 4 um TopMetal1 strap reaches the next third at about
 1,300 um. Both top pitches are set to 100 um, which holds the drop near 1 mV
 and feeds the SRAM straps at every crossing.
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a later metal-only
+revision can change logic near any register without moving a placed cell.
+The clusters are placed after global placement, on top of the placed logic,
+and detailed placement legalizes them with the rest of the design.
+
+The mix of a cluster follows the gate types of the synthesized netlist
+(30,590 cells, 5,403 registers). The most common types are the inverters
+(3,079), ``a21oi_1`` (2,967), ``nand2_1`` (2,831), ``nor2_1`` (2,799),
+``buf_2`` (2,144), ``a221oi_1`` (1,969), ``o21ai_1`` (1,865) and ``and2_1``
+(1,389), followed by ``nand4_1`` (929), ``mux2_1`` (828), ``nand3_1`` (437),
+``nor3_1`` (316), ``xor2_1`` (251) and ``or2_1`` (244). Every type with more
+than 1,000 instances is in the mix. ``a221oi_1`` is added to the first
+proposal of sixteen cells, since it is the sixth most common type and takes
+three gates of the mix to rebuild. ``nand4_1`` and ``nor4_1`` are left out,
+because two-input gates of the mix rebuild them with one more level. The
+rarer ``nand3_1``, ``nor3_1``, ``xor2_1``, ``or2_1`` and ``mux2_1`` stay,
+because each replaces two or three gates in a typical change of an enable, a
+parity or a select. The inverters and the buffer are drive 2, to reach a
+changed load some distance away. The flop is ``sg13g2_sdfrbpq_1``, the only
+register type after the scan swap. No cell of the mix is banned by the
+updated kit or set dont_use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Area (um2)
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 43.55
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``,
+       ``sg13g2_nor3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_buf_2``
+     - 1 each
+     - 63.50
+   * - ``sg13g2_a221oi_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 29.03
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+   * - cluster
+     - 17
+     - 217.73
+
+Every register must lie within 150 um of a cluster, measured from the
+centre of the register to the mean of the centres of the cluster's cells on
+the level's final DEF. The spare flops themselves are not counted as
+registers. The cluster points are chosen on the registers' places after
+global placement with a reach of 135 um, which leaves 15 um for legalization
+and later repair. Points are first set along the middle of the fetch channel
+and of the channel between the lower and upper lane SRAMs, spaced so that
+every row of each channel lies within the reach. A greedy cover then takes,
+one by one, the register place that reaches most of the registers still
+uncovered, moved onto the nearest row where a cluster fits. While the
+spares take less than 1.5% of the standard-cell area, the register farthest
+from any cluster gets one more. Rows are already cut at the macro halos and
+at the keep-out, so no cluster lies in either. A regular grid is not used,
+because no grid offset brought every free row within 150 um, and the middle
+of the fetch channel was up to 290 um from a cluster.
+
+The spares must take about 1.5% of the standard-cell area and never more
+than 2%. The closed design needs 46 clusters for the cover, which is also
+about 1.5% of its area, so none is added for the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 46: 4 in the fetch channel, 4 in the lane channel, 38 by the cover
+   * - spare cells
+     - 782 (736 gates, 46 flops), 10,015 um2
+   * - share of the standard-cell area
+     - 1.57% placed (636,853 um2), 1.49% final (670,976 um2)
+   * - register to the nearest cluster, placed
+     - worst 138.8 um, mean 65.6 um
+   * - register to the nearest cluster, final
+     - worst 139.2 um, mean 65.6 um
+   * - shared tie cells for the spares' 1,794 constant inputs
+     - about 240, 1,720 um2
+
+Every input of a spare gate and the D pin of a spare flop are tied low, and
+the flop's ``RESET_B`` is tied high, through the shared tie cells of the
+layout (at most eight loads on a tie cell, in strips 20 um high, their nets
+dont_touch). The gates' outputs stay open. The gates are set dont_touch once
+their ties are shared, so no repair step sizes, buffers or removes them, and
+the routed layout holds the same 782 cells and masters as global placement.
+
+The spare flops are not dont_touch, because the tree builder stops on a
+dont_touch sink. Each flop is given ``core_clk`` or ``fab_clk``, whichever
+clocks most of its eight nearest registers (45 and 1 in the closed design),
+and its ``CLK`` goes on the clock branch of the nearest register of that
+clock, so the clock tree takes it as a sink of that branch and it runs when
+that register's clock gate is open. On the clock port's own net the tree
+builder balanced the scattered spare flops against the gated branches with
+249 more tree cells. A change that needs a free-running flop moves its
+``CLK`` to the nearest ungated branch, in metal. Its ``SCE`` is on the scan
+enable net of its nearest register, and the scan stitch puts it on a chain
+of its clock by location, like any other register, so the nine chains hold
+5,449 registers. With ``scan_en`` low a spare flop loads 0, and its output
+reaches only the next scan input, so the stitched netlist stays equivalent
+to the RTL.
+
+Spare cells are named ``spare_<cluster>_<cell>_<n>`` (for example
+``spare_12_nand2_1_1`` and ``spare_12_sdfrbpq_1_0``), and every check finds
+them by the prefix ``spare_``. ``make spare-distance`` holds a level's DEF
+to the 150 um rule and the 2% limit, ``make spare-picture`` marks the
+clusters over the placement, the floorplan and scan check counts the spare
+flops on each chain, and ``make accounting`` counts the spares as a class of
+their own.
 
 Timing budgets
 --------------
