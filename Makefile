@@ -267,7 +267,7 @@ $(PICTURES)/fill_detail.png: $(GDS) scripts/fill_picture.py
 	@test -s $@
 fill-picture: $(PICTURES)/fill_detail.png
 
-# spare cells: every register within 150 um of a cluster, and the spares within 2% of the cell area
+# spare cells: every register within 150 um of a cluster, and the spares within 1.5 to 2% of the cell area
 # SPARE_DEF names the level's DEF, for example $(FLOW_DIR)/6_final.def at sign-off.
 .PHONY: spare-distance spare-distance-fails spare-picture
 SPARE_DEF ?= $(FLOW_DIR)/3_3_placed.def
@@ -276,7 +276,8 @@ spare-distance: $(SPARE_DEF)
 	python3 scripts/spare_distance.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
 		--out $(REPORTS)/$(notdir $(basename $(SPARE_DEF)))_spare_distance.txt
 
-# a register 500 um from the only cluster, and a design without spares, must both be refused
+# a register 500 um from the only cluster, and a design without spares (none, and under 1.5% of the
+# area), must both be refused
 spare_refused = python3 scripts/spare_distance.py --def tests/cases/spares_bad/$(1).def $(addprefix --lef ,$(CELL_LEFS)) \
 	> $(FLOW_DIR)/spare_distance_$(1).log 2>&1; status=$$?; grep -E '^FAIL' $(FLOW_DIR)/spare_distance_$(1).log; \
 	if [ $$status -eq 1 ] && grep -q -F $(2) $(FLOW_DIR)/spare_distance_$(1).log; then echo "$(1): refused"; \
@@ -285,6 +286,7 @@ spare-distance-fails:
 	@mkdir -p $(FLOW_DIR)
 	@$(call spare_refused,far,'worst u_far.state$$_DFF_P_ at 503.8 um')
 	@$(call spare_refused,none,'FAIL no spare cell')
+	@$(call spare_refused,none,'under 1.5%')
 
 # the spare clusters over the placement of the level
 spare-picture: $(PICTURES)/spares.png

@@ -698,15 +698,19 @@ and of the channel between the lower and upper lane SRAMs, spaced so that
 every row of each channel lies within the reach. A greedy cover then takes,
 one by one, the register place that reaches most of the registers still
 uncovered, moved onto the nearest row where a cluster fits. While the
-spares take less than 1.5% of the standard-cell area, the register farthest
-from any cluster gets one more. Rows are already cut at the macro halos and
+spares take less than 1.65% of the standard-cell area of global placement,
+the register farthest from any cluster gets one more. Rows are already cut at the macro halos and
 at the keep-out, so no cluster lies in either. A regular grid is not used,
 because no grid offset brought every free row within 150 um, and the middle
 of the fetch channel was up to 290 um from a cluster.
 
-The spares must take about 1.5% of the standard-cell area and never more
-than 2%. The closed design needs 46 clusters for the cover, which is also
-about 1.5% of its area, so none is added for the area.
+The spares must take between 1.5% and 2% of the final standard-cell area.
+The repair after global placement adds 5 to 8% to the cell area (5.4% in
+the closed design, 7.5% in the grade), so the clusters are counted against
+1.65% of the area at global placement. With 1.5% there, the first layouts
+ended at 1.49% (closed design, 46 clusters) and 1.38% (grade, 44 clusters)
+of their final area. The cover alone needs 46 clusters in the closed design
+and 44 in the grade.
 
 .. list-table::
    :header-rows: 1

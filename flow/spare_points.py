@@ -136,7 +136,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, default=20.0)
     parser.add_argument("--radius", type=float, default=135.0)
-    parser.add_argument("--area-pct", type=float, default=1.5)
+    # The repair after global placement adds 5 to 8% to the cell area (5.4% in the closed design, 7.5%
+    # in the grade), so 1.65% here keeps the spares above 1.5% of the final area.
+    parser.add_argument("--area-pct", type=float, default=1.65)
     parser.add_argument("--max-pct", type=float, default=2.0)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -200,7 +202,7 @@ def main():
     covering = len(points)
 
     # farthest registers next, up to the area share
-    target = round(args.area_pct / 100 * design.cell_area / cluster_area)
+    target = math.ceil(args.area_pct / 100 * design.cell_area / cluster_area)
     limit = math.floor(args.max_pct / 100 * design.cell_area / cluster_area)
     if covering > limit:
         fail(f"{covering} clusters needed for cover exceed {args.max_pct}% of the cell area ({limit})")

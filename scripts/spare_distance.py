@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit", type=float, default=150.0, help="largest distance in um")
     parser.add_argument("--max-pct", type=float, default=2.0, help="largest spare share of the standard-cell area")
+    parser.add_argument("--min-pct", type=float, default=1.5, help="smallest spare share of the standard-cell area")
     parser.add_argument("--out", help="distance of every register")
     args = parser.parse_args()
 
@@ -118,6 +119,8 @@ def main():
                         f"worst {far[0][1]} at {far[0][0]:.1f} um")
     if share > args.max_pct:
         failures.append(f"spares take {share:.2f}% of the standard-cell area, over {args.max_pct}%")
+    if share < args.min_pct:
+        failures.append(f"spares take {share:.2f}% of the standard-cell area, under {args.min_pct}%")
 
     if args.out:
         with open(args.out, "w") as out:
