@@ -40,7 +40,8 @@ $(METAL_DIR)/1_patched.def: $(call hashed,$(METAL_START).odb eco/metal_eco.tcl)
 	@grep '^metal_eco: ' $(METAL_DIR)/1_patched.log
 
 # route of the changed nets, with every other net held, and its wiring spliced into the patched DEF
-$(METAL_DIR)/2_route.def: $(call hashed,$(METAL_DIR)/1_patched.def eco/metal_route.tcl) $(ECO_LEFS)
+$(METAL_DIR)/2_route.def: $(call hashed,$(METAL_DIR)/1_patched.def eco/metal_route.tcl $(filter build/%,$(ECO_LEFS))) \
+		$(filter-out build/%,$(ECO_LEFS))
 	METAL_LEFS="$(ECO_LEFS)" METAL_DEF=$(METAL_DIR)/1_patched.def METAL_NETS=$(METAL_DIR)/1_patched_nets.txt METAL_OUT=$(METAL_DIR)/2_route \
 		$(PNR) -log $(METAL_DIR)/2_route.log eco/metal_route.tcl > /dev/null 2>&1 || { tail -3 $(METAL_DIR)/2_route.log; exit 1; }
 	@grep '^metal_route: ' $(METAL_DIR)/2_route.log
