@@ -490,8 +490,9 @@ check-fill-timing-fails:
 test:
 	python3 -m pytest -q tests
 
-# the grade and the revision have design descriptions of their own, with their own vectors
-signoff-quick: revision
+# the grade and the revision have design descriptions of their own, with their own vectors, and
+# their corners read the updated kit's Liberty
+signoff-quick: revision $(ECO_KIT_FILES)
 	signoff run signoff/tsq.toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 	signoff run signoff/tsq_133.toml --only design,bench --out build/signoff/quick_133
 	signoff run signoff/tsq_metal.toml --only design,bench --out build/signoff/quick_metal
