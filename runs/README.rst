@@ -320,3 +320,33 @@ are ideal. Records of the runs are in the files named in the last column.
      - 38,918 (656,450); grade 41,685 (684,843)
      - 54.6%; grade 55.8%
      - 2026-12-25-release-1.3.rst
+   * - spares, first trial (flops on the clock port's net), own folder
+     - routed repair
+     - +1.153 (routed repair)
+     - 0
+     - +0.084
+     - n/a
+     - 0
+     - tree 1,408 cells (1,159 before)
+     - n/a
+     - 2026-12-25-spares.rst
+   * - spares, run 2 (46 clusters, flops on their neighbour's branch)
+     - whole sign-off of ``tsq``: 30 checks pass, ``record`` differs
+     - +1.257 (sign-off); +1.204 (fill grounded)
+     - 0
+     - +0.072 (sign-off)
+     - n/a
+     - 0
+     - 39,872 (670,976); spares 1.49%, under 1.5%
+     - 55.2%
+     - 2026-12-25-spares.rst
+   * - spares, run 3 (49 clusters), ``0d96d79`` dev builds of the four levels
+     - whole sign-off of each level: 30 or more checks pass, ``record`` differs
+     - +1.214, +0.915, +0.915, +0.379 (sign-off); +1.087, +0.780, +0.780, +0.230 (fill counted)
+     - 0
+     - +0.078, +0.079, +0.079, +0.080 (sign-off); +0.087, +0.089, +0.089, +0.086 (fill counted)
+     - n/a
+     - 0
+     - 40,677 (674,099); grade 41,279 (688,692)
+     - 55.4%; grade 56.0%
+     - 2026-12-25-spares.rst, 2026-12-25-metal-revision.rst
