@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-The block ``tsq`` is delivered as a hard macro in two versions of one layout:
-the closed design, and its ECO at the updated kit, which bans four cells and
-raises the capacitance of Metal1 to Metal5 by 10%. Both have the same outline,
-pins, SRAM places and logic. ``make handoff`` writes the views of each into
-its own folder (`Views`_).
+The block ``tsq`` is delivered as a hard macro in three versions of one
+layout: the closed design, its ECO at the updated kit, which bans four cells
+and raises the capacitance of Metal1 to Metal5 by 10%, and the metal-only
+revision of that ECO, which resets ``BOUND`` to 4. All three have the same
+outline, pins, SRAM places and base layers. The 133 MHz grade is a layout of
+its own with the same outline and pins. ``make handoff`` writes the views of
+each into its own folder (`Views`_).
 
 Pin map
 -------
@@ -47,7 +49,7 @@ at the same pitch, Metal1 rails along the rows, and Metal5 straps of 2 um at a
 are joined to ``VDD`` and ``VSS`` inside the block. The chip's grid must
 connect to every TopMetal2 strap along its length from above.
 
-The static drop of 0.083% (0.99 mV at 20.6 mW on the workload, 0.085% for the
+The static drop of 0.071% (0.85 mV at 21.0 mW on the workload, 0.074% for the
 ECO) assumes a feed at every TopMetal2 pin, which is sign-off's default. It
 leaves out the chip's own grid and bumps, so it is a lower bound. The drops of
 the levels add, and the block is closed to 3% at its pins.
@@ -113,31 +115,61 @@ Test
 
 Scan is full and muxed-D in nine chains: ``scan_in[7:0]`` to
 ``scan_out[7:0]`` on ``core_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on
-``fab_clk``. The core chains hold 656 or 657 registers each and the fabric
-chain 150, stitched by placement. In shift mode ``scan_en`` and ``test_mode`` are high and both
+``fab_clk``. The core chains hold 662 or 663 registers each and the fabric
+chain 151, stitched by placement, spare flops included. In ``tsq_metal`` the
+fabric chain passes through the spare inverter on the Q of
+``u_fabric.u_regs.bound[2]``, so pattern generation must take the chain from
+that level's netlist, which carries the inversion. In shift mode ``scan_en`` and ``test_mode`` are high and both
 clocks run at 25 MHz. ``test_mode`` hands ``core_rst_n`` straight to the core
 registers. The SRAMs' built-in self-test inputs are tied off.
 
 ECO at the updated kit
 ----------------------
 
-The ECO keeps the closed design's outline, pins, SRAM places, grid and logic,
-and differs in nine repair buffers and inverters, each sized up one step for
-a data transition over 0.75 ns once the fill is counted, and their wires:
-``rebuffer12869`` and ``rebuffer12870`` to ``sg13g2_buf_2``, ``rebuffer16340``
-to ``sg13g2_inv_2``, ``rebuffer10274``, ``rebuffer16978``, ``rebuffer16979``,
-``rebuffer2358`` and ``rebuffer2362`` to ``sg13g2_inv_4``, and
-``rebuffer15953`` to ``sg13g2_inv_8``. Its views are timed with the updated
-kit's Liberty and wire capacitance. Setup slack at the slow corner falls from
-+1.322 to +1.053 ns with the fill counted (from +1.475 to +1.133 ns without
-it), and the mean clock arrival at the registers rises by up to 0.09 ns, so a chip that moves to the
-updated kit must take the ECO's views as a whole.
+The ECO keeps the closed design's outline, pins, SRAM places, grid, logic
+and spare cells, and differs in one added buffer (``load_slew19185``) and
+six cells sized up one step, for data transitions over 0.75 ns once the fill
+is counted, and in their wires: ``load_slew12526``, ``rebuffer12913`` and
+``rebuffer9513`` to ``sg13g2_buf_2``, ``rebuffer16221`` and
+``rebuffer17247`` to ``sg13g2_inv_2``, and ``rebuffer6198`` to
+``sg13g2_inv_4``. Its views are timed with the updated kit's Liberty and
+wire capacitance. Setup slack at the slow corner falls from +1.087 to
++0.780 ns with the fill counted (from +1.213 to +0.915 ns without it), and
+the mean clock arrival at the registers rises by up to 0.10 ns (2.58 to 2.68 ns at slow), so a chip
+that moves to the updated kit must take the ECO's views as a whole.
 
 The ECO level's GDS is merged and filled again after the ECO, with the same
 fill rules, so its fill differs from the closed design's near the changed
 nets. Each level's database holds the fill of its own GDS. The
 instance-change report counts standard-cell instances only and leaves the
 fill out.
+
+Spare cells
+-----------
+
+Every level holds 49 clusters of 17 spare cells (specification, section
+Spare cells), named ``spare_<cluster>_<cell>_<n>``, with their inputs on the
+layout's tie cells and their outputs open. Every register lies within 150 um
+of a cluster. A later metal-only change takes spares near the logic that it
+changes, rewires them in metal and via layers and leaves the base layers as
+they are, as ``tsq_metal`` does. The spare flops are scan flops on the
+chains, clocked from the branch of a nearby register, so they run only while
+that register's clock gate is open.
+
+The metal-only revision
+-----------------------
+
+``tsq_metal`` is ``tsq_eco`` with ``BOUND`` reset to 4 instead of 0. Two
+spare inverters store bit 2 of the register inverted: one between the write
+data and the flop's D, one between its Q and its former loads. No instance
+is added, removed, moved or resized, and only Metal2 to Metal5 and Via1 to
+Via4 change, with their fill near the new wires. A chip that already holds
+``tsq_eco`` needs those eight masks again, and its base layers, Metal1 and
+the top metals stay. The views, the netlist and the SPEF of ``tsq_metal``
+replace those of ``tsq_eco`` as a whole. Software that enables launches
+without writing ``BOUND`` now gets fragment-first order with at most four
+fragment picks ahead of a ready vertex quad. ``tsq_133`` carries the same
+change, so both parts for the SoC slot reset alike.
 
 The 133 MHz grade
 -----------------
@@ -180,29 +212,28 @@ chip must change with the grade:
      - bounded at 7.0 ns
 
 The port budgets count from the mean clock arrival at the block's registers,
-as at 118 MHz. That arrival is later in the grade: its tree has 13 to 15
-stages from the port and the registers' mean ``core_clk`` arrival is
-2.98 ns at the slow corner and 1.17 ns at the fast one (``make
-grade-clock-tree`` on the grade's final layout without fill, against 2.54 and
-1.00 ns at 118 MHz), with a spread of 0.24 and 0.08 ns; ``fab_clk`` arrives at
-1.15 and 0.45 ns (0.81 and 0.33 ns at 118 MHz; sign-off of the grade's dev
-build). The SRAM clock pins keep
-their own early branch and lead that mean by 2.13 to 2.21 ns at slow and
-0.80 to 0.87 ns at fast. The chip must balance its own ``core_clk`` registers
+as at 118 MHz. The grade's tree has 10 to 14 stages from the port, and the
+registers' mean ``core_clk`` arrival is 2.43 ns at the slow corner and
+0.96 ns at the fast one (``make grade-clock-tree`` on the grade's final
+layout without fill, against 2.58 and 1.01 ns at 118 MHz), with a spread of
+0.28 and 0.10 ns; ``fab_clk`` arrives at 1.34 and 0.54 ns (1.05 and 0.43 ns at 118
+MHz; sign-off of each level's dev build). The SRAM clock pins keep their own
+early branch and lead that mean by 1.55 to 1.60 ns at slow and 0.57 to
+0.60 ns at fast. The chip must balance its own ``core_clk`` registers
 against the grade's timing views, not against the 118 MHz ones. The grade's
-workload power is 22.67 mW at 7.5 ns (20.57 mW for the closed design at
-118 MHz), and its IR drop is 0.076% at that power, fed at every TopMetal2 pin.
+workload power is 22.51 mW at 7.5 ns (21.05 mW for the closed design at
+118 MHz), and its IR drop is 0.063% at that power, fed at every TopMetal2 pin.
 
 Views
 -----
 
 ``make handoff`` builds what integration receives of each level: the closed
 design in ``build/handoff/tsq``, its ECO at the updated kit in
-``build/handoff/tsq_eco`` and the 133 MHz grade in
-``build/handoff/tsq_133``. Each folder holds the same views of one macro
+``build/handoff/tsq_eco``, the 133 MHz grade in ``build/handoff/tsq_133``
+and the metal-only revision in ``build/handoff/tsq_metal``. Each folder holds the same views of one macro
 named ``tsq``, so a chip can take any one as it is. Each level's views are
 written from its final layout, its cell Liberty and its extracted wires, and
-for the ECO and the grade those are the updated kit's.
+for the ECO, the grade and the revision those are the updated kit's.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +262,10 @@ for the ECO and the grade those are the updated kit's.
      - no
    * - ``change_report.txt``
      - instances that the ECO changed against the closed design (ECO only)
+     - no
+   * - ``metal_report.txt``
+     - spares used, nets changed, instances changed (none) and the GDS
+       layers that differ from the ECO level's (``tsq_metal`` only)
      - no
    * - ``manifest.txt``
      - checksums of the other files, the commit they were built at, whether
