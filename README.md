@@ -124,7 +124,7 @@ Open:
   --release` on each level, the record of `runs/signoff.csv` from that build, and the release
   note.
 - The closed design's workload power is 21.05 mW with the spare cells, over its recovery target
-  of 21.0 mW (20.57 mW in release 1.3), and the ECO level's is 21.27 mW against 21.2 mW. The clock
+  of 21.0 mW (`signoff/pending`, row `recovery_power`) (20.57 mW in release 1.3), and the ECO level's is 21.27 mW against 21.2 mW. The clock
   tree takes the difference: its buffers draw 3.16 mW against 2.73 mW, with 1,207 of them
   against 1,159, and the spare flops themselves take 0.04 mW. The layout with 46 clusters drew
   20.80 mW but kept only 1.49% of the area in spares. One fix, the spare flops on an idle clock
