@@ -129,8 +129,12 @@ netlist with the two spares rewired. Sign-off's ``frozen`` check passed all
 nine items (base layers with their fill, pins, pin order, outline, ports and
 TopVia1 to TopMetal2) with ``cells_added``, ``cells_removed``,
 ``cells_resized`` and ``cells_moved`` at 0 and ``nets_rerouted`` at 7, one
-more than the six changed nets of the report; the count of sign-off's was not
-traced further. Equivalence passed both ways: ``equiv`` against the patched
+more than the six changed nets of the report. ``scripts/def_net_diff.py`` on
+the start and final DEFs that sign-off wrote in its ``frozen`` folder finds
+the same six nets and no more: ``bound_2_value`` and
+``bound_2_data_inverted`` new, ``u_fabric.u_regs.bound[2]``, ``net18322``
+and the two shared tie nets that the spares' inputs left changed, and no
+special net changed. The seventh net of sign-off's count is not identified. Equivalence passed both ways: ``equiv`` against the patched
 RTL's resynthesis and ``rtl`` against the patched RTL, with six compare
 points of ``rtl`` on random simulation as on every level. Sign-off passed 31
 checks; ``record`` had no row for the new level until its first record run.

@@ -350,3 +350,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - 40,677 (674,099); grade 41,279 (688,692)
      - 55.4%; grade 56.0%
      - 2026-12-25-spares.rst, 2026-12-25-metal-revision.rst
+   * - tree power trial (spare flops kept off the tree builder), from the dev placement of ``0d96d79``
+     - tree stage only; not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree 1,360 and 41 cells (1,159 and 48 in the flow's); clock estimate 6.56 mW (5.74)
+     - n/a
+     - 2026-12-26-tree-power.rst
