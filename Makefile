@@ -404,7 +404,7 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	@status=0; \
 	make --no-print-directory grade-gds grade-final || status=1; \
 	make --no-print-directory eco-report > /dev/null || status=1; \
-	make --no-print-directory metal metal-gds metal-synth revision || status=1; \
+	make --no-print-directory metal metal-gds metal-synth metal-report revision || status=1; \
 	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final_nofill --signoff $(SIGNOFF_OUT) || status=1; \
@@ -431,7 +431,7 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	make --no-print-directory spare-distance SPARE_DEF=$(METAL).def REPORTS=$(METAL_DIR)/reports || status=1; \
 	make --no-print-directory checks CHECKS_DIR=build/checks_metal SCAN_NETLIST=$(METAL).v CHECK_RTL="$(REVISION_RTL)" \
 		RESET_NETLIST=$(METAL).v HOLD_DESIGN=$(METAL).def BANNED_DESIGNS=$(METAL).v || status=1; \
-	make --no-print-directory metal-report || status=1; \
+	cat $(METAL_DIR)/metal_report.txt; \
 	make --no-print-directory check-fill-timing || status=1; \
 	if [ $$status -eq 0 ]; then echo "the four levels and their own checks pass"; else echo "a level or an own check failed"; fi; \
 	exit $$status
