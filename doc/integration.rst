@@ -217,7 +217,7 @@ registers' mean ``core_clk`` arrival is 2.43 ns at the slow corner and
 0.96 ns at the fast one (``make grade-clock-tree`` on the grade's final
 layout without fill, against 2.58 and 1.01 ns at 118 MHz), with a spread of
 0.28 and 0.10 ns; ``fab_clk`` arrives at 1.34 and 0.54 ns (1.05 and 0.43 ns at 118
-MHz; sign-off of each level's dev build). The SRAM clock pins keep their own
+MHz; sign-off of each level in the clean build of release 1.4). The SRAM clock pins keep their own
 early branch and lead that mean by 1.55 to 1.60 ns at slow and 0.57 to
 0.60 ns at fast. The chip must balance its own ``core_clk`` registers
 against the grade's timing views, not against the 118 MHz ones. The grade's

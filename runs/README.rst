@@ -360,3 +360,13 @@ are ideal. Records of the runs are in the files named in the last column.
      - tree 1,360 and 41 cells (1,159 and 48 in the flow's); clock estimate 6.56 mW (5.74)
      - n/a
      - 2026-12-26-tree-power.rst
+   * - release 1.4, clean build of ``59c63ca`` (four levels)
+     - whole sign-off of each level: 31, 32, 31 and 32 checks pass, ``record`` included
+     - +1.214, +0.915, +0.379, +0.915 (sign-off); +1.087, +0.780, +0.230, +0.780 (fill counted)
+     - 0
+     - +0.078, +0.079, +0.080, +0.079 (sign-off); +0.087, +0.089, +0.086, +0.089 (fill counted)
+     - n/a
+     - 0
+     - 40,677 (674,099); grade 41,279 (688,692)
+     - 55.4%; grade 56.0%
+     - 2026-12-26-release-1.4.rst

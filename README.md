@@ -44,19 +44,24 @@ with an empty `build/` passed `make signoff` (all three levels SIGNOFF PASS with
 levels, each SIGNOFF PASS (`doc/release-1.3.rst`, `runs/2026-12-25-release-1.3.rst`). The closed
 design and its ECO rebuild to release 1.2's DEFs byte for byte and keep their figures.
 
-Release 1.4 is in progress. It adds spare cells to every level and a fourth level, `tsq_metal`:
-the ECO level with `BOUND` reset to 4, made on its signed-off database by metal and via layers
-alone. The closed design and the ECO level stay on the frozen RTL; `tsq_metal` and `tsq_133` carry
-the patched RTL (`eco/bound_reset.patch`). The dev builds of commit `0d96d79` give the figures
-below (`runs/2026-12-25-spares.rst`, `runs/2026-12-25-metal-revision.rst`). The clean
-`make signoff` of the four levels and their release runs have not run yet, so release 1.3
-(`7b08de2`) is the last signed-off release; `runs/signoff.csv` holds the dev builds' figures.
+Release 1.4's candidate is commit `59c63ca`. It adds spare cells to every level and a fourth level,
+`tsq_metal`: the ECO level with `BOUND` reset to 4, made on its signed-off database by metal and
+via layers alone. The closed design and the ECO level stay on the frozen RTL and reset `BOUND` to
+0; `tsq_metal` and `tsq_133` carry the patched RTL (`eco/bound_reset.patch`) and reset it to 4. A
+clean checkout of `59c63ca` with an empty `build/` passed `make signoff`: all four levels SIGNOFF
+PASS with density on (31, 32, 31 and 32 checks), and every own check
+(`doc/release-1.4.rst`, `runs/2026-12-26-release-1.4.rst`). `signoff run --release` passed on
+`tsq` (SIGNOFF PASS, 31); the release runs of the other three levels were still running when this
+was written, so release 1.4 is not yet declared. The first candidate,
+`74b5ac0`, stopped in its clean run at `tsq_metal`'s hand-off views, whose inputs include the
+metal report that only the dev build had made; `59c63ca` builds the report first and changes no
+layout input.
 
 ## Targets
 
-Figures of the four levels are from the dev builds of commit `0d96d79`, each laid out from the
-floorplan with the spare cells and signed off whole with density on (`build/signoff/LEVEL`). They
-are not yet from a clean checkout. The 133 MHz grade (`signoff/tsq_133.toml`) has required values
+Figures of the four levels are from the whole sign-off runs of the clean build of release 1.4,
+commit `59c63ca` (`runs/2026-12-26-release-1.4.rst`); its layouts equal the dev builds of
+`0d96d79` byte for byte, and `runs/signoff.csv` holds their figures. The 133 MHz grade (`signoff/tsq_133.toml`) has required values
 of its own where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns; its
 power, cells and area are reported, not targeted (`runs/2026-12-25-grade-133.rst`). `tsq_metal`
 has the ECO level's targets. Sign-off's extraction reads no metal fill, so its slack leaves the
@@ -106,30 +111,31 @@ GDS and in the database with the density rules on, a last repair round on each l
 the fill, timing with the fill both grounded and floating, flow timing that agrees with sign-off
 on the worst endpoints within 0.03 ns (closed design), the ECO at the updated kit, the metal-only revision on the ECO
 level's database, and the hand-off views of the four levels with their checks (`make handoff`,
-`make handoff-check`). Release 1.3 (`7b08de2`) is the last signed-off release.
+`make handoff-check`). Release 1.3 (`7b08de2`) is the last declared release; release 1.4's
+candidate `59c63ca` passed its clean `make signoff`.
 
-The four levels with spares passed their whole sign-off on the dev builds of `0d96d79` in every
-check but `record` (31 or 30 checks each): that check compared the figures with release 1.3's in
-`runs/signoff.csv`, which had no row for `tsq_metal`. The four levels' figures were then recorded
-from the same builds (`--record`); no whole run was repeated after that, and the clean run of
-release 1.4 records them again. Each level's own checks pass there: floorplan and scan, spare
-distance, scan shift, the four-state reset check, hold buffers, banned cells, fill-counted timing
-and the hand-off views. `tsq_metal` changes only the two spares, six nets and eight masks of the
-ECO level, holds its base layers and top metals under sign-off's `frozen` check, and is
+The clean `make signoff` of release 1.4 passed the whole sign-off of the four levels, `record`
+included, and each level's own checks: floorplan and scan, spare distance, scan shift, the
+four-state reset check, hold buffers, banned cells, timing agreement with sign-off, fill-counted
+timing and the hand-off views. `tsq_metal` changes only the two spares, six nets and eight masks
+of the ECO level, holds its base layers and top metals under sign-off's `frozen` check, and is
 equivalent to the patched RTL and to that RTL's resynthesis on the updated kit.
 
 Open:
 
-- Release 1.4 itself: one `make signoff` of the four levels from a clean checkout, `signoff run
-  --release` on each level, the record of `runs/signoff.csv` from that build, and the release
-  note.
+- The release runs of `tsq_eco`, `tsq_133` and `tsq_metal` on the clean build, one at a time.
 - The closed design's workload power is 21.05 mW with the spare cells, over its recovery target
-  of 21.0 mW (`signoff/pending`, row `recovery_power`) (20.57 mW in release 1.3), and the ECO level's is 21.27 mW against 21.2 mW. The clock
-  tree takes the difference: its buffers draw 3.16 mW against 2.73 mW, with 1,207 of them
-  against 1,159, and the spare flops themselves take 0.04 mW. The layout with 46 clusters drew
-  20.80 mW but kept only 1.49% of the area in spares. One fix, the spare flops on an idle clock
-  gate, failed sign-off's constraint check (`runs/2026-12-25-spares.rst`), so the item stays
-  open.
+  of 21.0 mW, and the ECO level's (and `tsq_metal`'s) is 21.27 mW against 21.2 mW
+  (`signoff/pending`, row `recovery_power`; release 1.3 had 20.57 and 20.78 mW). The ungated
+  parts of the clock tree grew (`core_clk` 92 to 127 cells, `fab_clk` 9 to 26, with the same
+  sinks); the spare flops themselves take 0.04 mW. Three attempts missed: the layout with 46
+  clusters drew 20.80 mW but kept only 1.49% of the area in spares; the spare flops on an idle
+  clock gate failed sign-off's constraint check; the spare flops kept off the tree builder gave a
+  larger tree (1,360 cells against 1,159). The tree builder's result moves by 30 to 230 cells with
+  changes that small (`runs/2026-12-25-spares.rst`, `runs/2026-12-26-tree-power.rst`).
+- Sign-off's `frozen` check counts 7 rerouted nets for `tsq_metal`; the DEFs that it compares
+  differ in the six nets of the metal report (`scripts/def_net_diff.py`), and the seventh is not
+  identified.
 - The recovery targets of cell count and cell area are missed (`signoff/pending`, rows
   `recovery_cells` and `recovery_area`): 38,918 cells and 656,450 um2 without spares against
   36,000 and 620,000, and 40,677 cells and 674,099 um2 with the 833 spare cells. Three attempts
