@@ -1,8 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 of ``tsq`` is commit ``59c63ca``, declared once the release runs
-of its four levels pass; three of them were running when this was written. It puts spare cells into every
+Release 1.4 of ``tsq`` is commit ``59c63ca``. It puts spare cells into every
 level and adds a fourth level, ``tsq_metal``: the ECO level with ``BOUND``
 resetting to 4 instead of 0, made on the ECO level's signed-off database by
 metal and via layers alone, with two spare inverters. The closed design and
@@ -12,7 +11,7 @@ the ECO level stay on the RTL frozen at ``1c24e1d``; ``tsq_metal`` and the
 checkout of ``59c63ca`` with an empty ``build/``, ``make signoff`` rebuilt the
 four levels to their filled GDS and passed the whole sign-off of each, with
 the kit's density rules, and the project's own checks; then
-``signoff run --release`` runs on each level, one at a time (run record
+``signoff run --release`` passed on each level, one at a time (run record
 ``runs/2026-12-26-release-1.4.rst``). Its layouts equal those of the dev
 builds of ``0d96d79`` byte for byte. The first candidate, ``74b5ac0``,
 stopped in its clean run at ``tsq_metal``'s hand-off views, whose inputs
@@ -44,7 +43,7 @@ Signed off
    * - ECO at the updated kit
      - ``signoff/tsq_eco.toml``
      - SIGNOFF PASS, 32
-     - running
+     - SIGNOFF PASS, 32
      - 8.474 ns
      - +0.915 / +0.780 ns
      - +0.079 / +0.089 ns
@@ -52,7 +51,7 @@ Signed off
    * - metal-only revision of the ECO level
      - ``signoff/tsq_metal.toml``
      - SIGNOFF PASS, 32
-     - running
+     - SIGNOFF PASS, 32
      - 8.474 ns
      - +0.915 / +0.780 ns
      - +0.079 / +0.089 ns
@@ -60,7 +59,7 @@ Signed off
    * - 133 MHz grade, updated kit
      - ``signoff/tsq_133.toml``
      - SIGNOFF PASS, 31
-     - running
+     - SIGNOFF PASS, 31
      - 7.5 ns
      - +0.379 / +0.230 ns
      - +0.080 / +0.086 ns

@@ -101,17 +101,35 @@ fill; sign-off is at version 1.6d.
 Release runs
 ------------
 
-In the same checkout, ``signoff run --release`` runs once for each level,
-one at a time, each with its own ``--out``::
+In the same checkout, ``signoff run --release`` ran once for each level, one
+at a time, each with its own ``--out``::
 
-    signoff run signoff/tsq.toml --release --out build/signoff/release_tsq -j 8          (03:15 to 03:33)
+    signoff run signoff/tsq.toml --release --out build/signoff/release_tsq -j 8              (03:15 to 03:33)
     PASS  lvs          12 of 12 items passed, 805 s
     PASS  drc          3 of 3 items passed, 1080 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS tsq: 31 passed; not applicable: frozen, levels, faults
+    signoff run signoff/tsq_eco.toml --release --out build/signoff/release_tsq_eco -j 8      (03:33 to 03:55)
+    PASS  lvs          12 of 12 items passed, 1045 s
+    PASS  drc          3 of 3 items passed, 1328 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_eco: 32 passed; not applicable: levels, faults
+    signoff run signoff/tsq_133.toml --release --out build/signoff/release_tsq_133 -j 8      (03:55 to 04:16)
+    PASS  lvs          12 of 12 items passed, 975 s
+    PASS  drc          3 of 3 items passed, 1232 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_133: 31 passed; not applicable: frozen, levels, faults
+    signoff run signoff/tsq_metal.toml --release --out build/signoff/release_tsq_metal -j 8  (04:16 to 04:36)
+    PASS  frozen       9 of 9 items passed, 335 s
+    PASS  lvs          12 of 12 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1216 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tsq_metal: 32 passed; not applicable: levels, faults
 
-Its figures equal those of the whole run: setup +1.214 ns, hold at fast
-+0.078 ns, power 21.05 mW. Its DRC notes that the kit's extra rules were not
-run, as for every release of over 10,000 cells. The release runs of
-``tsq_eco``, ``tsq_133`` and ``tsq_metal`` had not ended when this record was
-written.
+The release runs' figures equal those of the whole runs: setup +1.214,
++0.915, +0.379 and +0.915 ns, hold at fast +0.078, +0.079, +0.080 and
++0.079 ns, power 21.05, 21.27, 22.51 and 21.27 mW, and ``nets_rerouted`` 7
+for ``tsq_metal``. Their DRC notes that the kit's extra rules were not run,
+as for every release of over 10,000 cells.
+
+Commit ``59c63ca`` is release 1.4 (``doc/release-1.4.rst``).

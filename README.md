@@ -44,18 +44,17 @@ with an empty `build/` passed `make signoff` (all three levels SIGNOFF PASS with
 levels, each SIGNOFF PASS (`doc/release-1.3.rst`, `runs/2026-12-25-release-1.3.rst`). The closed
 design and its ECO rebuild to release 1.2's DEFs byte for byte and keep their figures.
 
-Release 1.4's candidate is commit `59c63ca`. It adds spare cells to every level and a fourth level,
+Release 1.4 is commit `59c63ca`. It adds spare cells to every level and a fourth level,
 `tsq_metal`: the ECO level with `BOUND` reset to 4, made on its signed-off database by metal and
 via layers alone. The closed design and the ECO level stay on the frozen RTL and reset `BOUND` to
 0; `tsq_metal` and `tsq_133` carry the patched RTL (`eco/bound_reset.patch`) and reset it to 4. A
 clean checkout of `59c63ca` with an empty `build/` passed `make signoff`: all four levels SIGNOFF
 PASS with density on (31, 32, 31 and 32 checks), and every own check
-(`doc/release-1.4.rst`, `runs/2026-12-26-release-1.4.rst`). `signoff run --release` passed on
-`tsq` (SIGNOFF PASS, 31); the release runs of the other three levels were still running when this
-was written, so release 1.4 is not yet declared. The first candidate,
-`74b5ac0`, stopped in its clean run at `tsq_metal`'s hand-off views, whose inputs include the
-metal report that only the dev build had made; `59c63ca` builds the report first and changes no
-layout input.
+(`doc/release-1.4.rst`, `runs/2026-12-26-release-1.4.rst`). Then `signoff run --release`
+passed on each of the four levels, each SIGNOFF PASS with the same checks and figures. The first
+candidate, `74b5ac0`, stopped in its clean run at `tsq_metal`'s hand-off views, whose inputs
+include the metal report that only the dev build had made; `59c63ca` builds the report first and
+changes no layout input.
 
 ## Targets
 
@@ -111,8 +110,7 @@ GDS and in the database with the density rules on, a last repair round on each l
 the fill, timing with the fill both grounded and floating, flow timing that agrees with sign-off
 on the worst endpoints within 0.03 ns (closed design), the ECO at the updated kit, the metal-only revision on the ECO
 level's database, and the hand-off views of the four levels with their checks (`make handoff`,
-`make handoff-check`). Release 1.3 (`7b08de2`) is the last declared release; release 1.4's
-candidate `59c63ca` passed its clean `make signoff`.
+`make handoff-check`). Release 1.4 (`59c63ca`) is the last signed-off release.
 
 The clean `make signoff` of release 1.4 passed the whole sign-off of the four levels, `record`
 included, and each level's own checks: floorplan and scan, spare distance, scan shift, the
@@ -123,7 +121,6 @@ equivalent to the patched RTL and to that RTL's resynthesis on the updated kit.
 
 Open:
 
-- The release runs of `tsq_eco`, `tsq_133` and `tsq_metal` on the clean build, one at a time.
 - The closed design's workload power is 21.05 mW with the spare cells, over its recovery target
   of 21.0 mW, and the ECO level's (and `tsq_metal`'s) is 21.27 mW against 21.2 mW
   (`signoff/pending`, row `recovery_power`; release 1.3 had 20.57 and 20.78 mW). The ungated
