@@ -498,7 +498,7 @@ signoff-quick: revision $(ECO_KIT_FILES)
 	signoff run signoff/tsq_metal.toml --only design,bench --out build/signoff/quick_metal
 
 ci: test signoff-quick ci-flow early check-floorplan check-floorplan-fails kit-update-check kit-update-fails eco-report-fails check-fill-timing-fails accounting-fails \
-	bench-133 bench-133-fails revision-check revision-fails spare-distance-fails metal-report-fails
+	bench-133 bench-133-fails revision-check revision-fails spare-distance-fails metal-report-fails reset-edge-fails
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -63,7 +63,7 @@
  STATUS_CORE_IN_RESET = 1 << 9
  
  
-@@ -799,7 +800,7 @@
+@@ -803,7 +804,7 @@
          self.ctrl_enable = 0
          self.vtx_base = 0
          self.frag_base = 0

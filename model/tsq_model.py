@@ -191,7 +191,11 @@ class TsqModel:
 
     def outputs(self) -> dict:
         values = {}
-        if self.core_known:
+        if self.core_known and self.reset_sync == 0:
+            # every core output is low while the reset synchronizer's output is low, in the first such
+            # cycle too, whose closing edge gives the registers their reset values
+            values.update({name: 0 for name in CORE_OUTPUTS})
+        elif self.core_known:
             values["vtx_ready"] = self._launch_ready(self.vertex_queue)
             values["frag_ready"] = self._launch_ready(self.fragment_queue)
             valid, slot, op, mask = self.issue_register
@@ -312,7 +316,7 @@ class TsqModel:
     # launch
 
     def _launch_ready(self, queue):
-        # reading: ready is a register, so it can still be high in the first reset cycle, and a word taken then is lost
+        # the ready in a cycle out of reset; outputs() holds it low while the core is in reset
         return int(self.has_config and self.enable and len(queue) <= 1)
 
     def _free_slots(self):

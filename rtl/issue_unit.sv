@@ -294,27 +294,38 @@ module issue_unit
   end
 
   // issue register
-  logic issue_clock;
+  // The port is low in every cycle in which the core is in reset: at the edge that ends the first of
+  // them, the register still holds the operation decoded before the reset.
+  logic         valid_register;
+  logic [5:0]   slot_register;
+  logic [119:0] op_register;
+  logic [3:0]   mask_register;
+  logic         issue_clock;
 
   clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (reset | is_instruction | issue_valid),
+    .enable      (reset | is_instruction | valid_register),
     .test_enable (scan_en),
     .gclk        (issue_clock)
   );
 
   always_ff @(posedge issue_clock) begin
     if (reset || !is_instruction) begin
-      issue_valid <= 1'b0;
-      issue_slot <= '0;
-      issue_op <= '0;
-      issue_mask <= '0;
+      valid_register <= 1'b0;
+      slot_register <= '0;
+      op_register <= '0;
+      mask_register <= '0;
     end else begin
-      issue_valid <= 1'b1;
-      issue_slot <= p4.slot;
-      issue_op <= operation;
-      issue_mask <= mask;
+      valid_register <= 1'b1;
+      slot_register <= p4.slot;
+      op_register <= operation;
+      mask_register <= mask;
     end
   end
+
+  assign issue_valid = valid_register & ~reset;
+  assign issue_slot = slot_register & {6{~reset}};
+  assign issue_op = op_register & {120{~reset}};
+  assign issue_mask = mask_register & {4{~reset}};
 
 endmodule

@@ -75,12 +75,18 @@ module launch_unit (
   end
 
   // ready register, loaded with the state after each edge
+  // The ready is low in every cycle in which the core is in reset: at the edge that ends the first of
+  // them, the register still holds the state from before the reset, and the queue takes its reset.
+  logic ready_register;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      link_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      link_ready <= (count_next != 2'd2) & open_next;
+      ready_register <= (count_next != 2'd2) & open_next;
     end
   end
+
+  assign link_ready = ready_register & ~reset;
 
 endmodule

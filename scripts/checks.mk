@@ -22,7 +22,7 @@ BANNED_DESIGNS ?= build/flow/1_synth.v build/flow/2_floorplan.v build/flow/3_1_g
 	build/flow/3_3_placed.v
 HOLD_BUFFER_LIMIT_PCT := 8
 
-.PHONY: checks checks-fail check-scan check-scan-fails check-reset-x check-reset-x-rtl check-reset-x-netlist \
+.PHONY: reset-edge-fails checks checks-fail check-scan check-scan-fails check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-fails check-hold-buffers check-hold-buffers-fails check-banned-cells check-banned-cells-fails
 
 checks: check-scan check-reset-x check-hold-buffers check-banned-cells
@@ -92,6 +92,31 @@ check-reset-x-fails: $(CHECK_RTL) tests/reset_x_tb.sv tests/cases/reset_x/no_ctr
 	status=$$?; grep -E 'RESET X' $(CHECKS_DIR)/reset_x_bad/rtl.log; \
 	if [ $$status -eq 1 ] && grep -q '^RESET X vtx_ready unknown' $(CHECKS_DIR)/reset_x_bad/rtl.log; then \
 		echo "missing reset found"; else echo "missing reset not found (exit $$status)"; exit 1; fi
+
+# A copy of the RTL whose launch readies and issue outputs are not held low in the first cycle of a core
+# reset must fail both core reset runs at their first core reset in traffic, on a launch ready that is
+# high in the cycle whose closing edge gives the core its reset.
+RESET_EDGE_BAD := $(CHECKS_DIR)/reset_edge_bad
+RESET_EDGE_PATCH ?= tests/cases/reset_edge/unmended.patch
+RESET_EDGE_RUNS := resets:1132 reset_core_crossing:622
+reset-edge-fails: $(CHECK_RTL) tb/tsq_tb.sv $(RESET_EDGE_PATCH) tests/cases/resets.vec \
+		tests/cases/reset_core_crossing.vec
+	@rm -rf $(RESET_EDGE_BAD) && mkdir -p $(RESET_EDGE_BAD)
+	@cp --parents $(CHECK_RTL) $(RESET_EDGE_BAD)
+	@patch -s -p1 --fuzz=0 -d $(RESET_EDGE_BAD) < $(RESET_EDGE_PATCH) \
+		|| { echo "$(RESET_EDGE_PATCH) does not apply to the RTL"; exit 1; }
+	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module tsq_tb -j 4 --Mdir $(RESET_EDGE_BAD)/bench -o Vtsq_tb $(CELL_MODELS) $(SRAM_MODELS) \
+		$(addprefix $(RESET_EDGE_BAD)/,$(CHECK_RTL)) tb/tsq_tb.sv > $(RESET_EDGE_BAD)/build.log 2>&1 \
+		|| { tail -20 $(RESET_EDGE_BAD)/build.log; exit 1; }
+	@for entry in $(RESET_EDGE_RUNS); do \
+		run=$${entry%%:*}; cycle=$${entry#*:}; \
+		timeout 600 $(RESET_EDGE_BAD)/bench/Vtsq_tb +test=$$run +period_ns=8.474 > $(RESET_EDGE_BAD)/$$run.log 2>&1; \
+		first=$$(grep -m 1 '^MISMATCH' $(RESET_EDGE_BAD)/$$run.log); echo "$$run: $${first:-no mismatch}"; \
+		if grep -q '^BENCH FAIL' $(RESET_EDGE_BAD)/$$run.log && \
+			[ "$$first" = "MISMATCH core cycle $$cycle vtx_ready expected 0 actual 1" ]; then \
+			echo "$$run: unmended RTL refused"; else echo "$$run: unmended RTL not refused as expected"; exit 1; fi; \
+	done
 
 # hold buffers against standard-cell area
 check-hold-buffers: $(HOLD_DESIGN)

@@ -242,6 +242,7 @@ class Harness:
         self.fab_rst_n = 1
         self.core_low_edges = 0
         self.core_reset_acted = False
+        self.core_samples = [1, 1]
         self.fab_reset_acted = False
         self.resets = []
         self.lines = []
@@ -327,6 +328,7 @@ class Harness:
         self.model.core_edge(inputs)
 
         self.write_core(inputs, expected)
+        self.check_reset_edge(inputs, expected, cycle)
         self.vtx.observe(inputs["vtx_valid"], expected.get("vtx_ready"), cycle)
         self.frag.observe(inputs["frag_valid"], expected.get("frag_ready"), cycle)
         self.simd.observe(expected, reset_low, cycle)
@@ -334,10 +336,24 @@ class Harness:
 
         # registers take the reset at the third edge that samples the port low
         self.core_low_edges = self.core_low_edges + 1 if reset_low else 0
+        self.core_samples = [self.core_rst_n, self.core_samples[0]]
         if self.core_low_edges >= 3:
             self.core_reset_acted = True
         for watcher in self.watchers:
             watcher(self, cycle, expected)
+
+    def check_reset_edge(self, inputs, expected, cycle):
+        # no port takes a transfer at an edge at which the core registers take their reset values,
+        # that is an edge that ends a cycle in which the reset synchronizer's output is low
+        if not self.judging or self.core_samples[1]:
+            return
+        for link, valid, ready in (("vtx", "vtx_valid", "vtx_ready"), ("frag", "frag_valid", "frag_ready")):
+            if inputs[valid] and expected.get(ready) != 0:
+                raise RuntimeError(f"{self.name}: core cycle {cycle}: a {link} launch word meets {ready} "
+                                   f"{expected.get(ready)} at an edge at which the core reset acts")
+        if expected.get("issue_valid") != 0:
+            raise RuntimeError(f"{self.name}: core cycle {cycle}: issue_valid {expected.get('issue_valid')} "
+                               f"at an edge at which the core reset acts")
 
     def fab_edge(self):
         cycle = self.fab_cycle + 1

@@ -7,7 +7,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import isa  # noqa: E402
-from model.tsq_model import ModelError, TsqModel, UnknownValueError  # noqa: E402
+from model.tsq_model import CORE_OUTPUTS, ModelError, TsqModel, UnknownValueError  # noqa: E402
 
 CORE_PERIOD = 8474
 FABRIC_PERIOD = 20000
@@ -857,9 +857,10 @@ def test_core_reset_timing_and_configuration_resend():
     resets = [cycle for cycle in bench.cycles("reset") if cycle >= fall]
     assert resets[0] == fall + 2
     outputs = dict(bench.core_outputs)
-    assert outputs[fall + 2]["issue_valid"] in (0, 1)
-    assert all(outputs[cycle]["issue_valid"] == 0 for cycle in range(fall + 3, rise + 1))
-    assert all(outputs[cycle]["frag_ready"] == 0 for cycle in range(fall + 3, rise + 1))
+    assert outputs[fall + 1]["issue_valid"] in (0, 1) and outputs[fall + 1]["frag_ready"] == 1
+    # every core output is low while the synchronizer's output is low, from the cycle whose closing edge
+    # gives the registers their reset values on
+    assert all(outputs[cycle][name] == 0 for cycle in range(fall + 2, rise + 1) for name in CORE_OUTPUTS)
 
     # the fabric sees the core in reset
     assert bench.ahb(0x2010)["rdata"] == 1 << 9
