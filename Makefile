@@ -408,7 +408,7 @@ signoff: $(GDS) $(FINAL) $(ECO_DIR)/tsq_eco.gds $(ECO_DIR)/tsq_eco.odb
 	make --no-print-directory handoff handoff-check || status=1; \
 	signoff run signoff/tsq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	python3 scripts/timing_agreement.py --reports $(REPORTS) --stage 6_final_nofill --signoff $(SIGNOFF_OUT) || status=1; \
-	make --no-print-directory check-floorplan || status=1; \
+	make --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(FLOW_DIR)/6_final.def || status=1; \
 	make --no-print-directory spare-distance SPARE_DEF=$(FLOW_DIR)/6_final.def || status=1; \
 	make --no-print-directory checks SCAN_NETLIST=$(FLOW_DIR)/6_final.v HOLD_DESIGN=$(FLOW_DIR)/6_final.def \
 		BANNED_DESIGNS="$(MAIN_NETLISTS)" || status=1; \
