@@ -80,7 +80,9 @@ Interfaces
 ----------
 
 Every input is registered at the boundary, and every output comes from a
-register, except ``ahb_hrdata``, which passes a multiplexer of registers. The
+register, except ``ahb_hrdata``, which passes a multiplexer of registers, and
+the launch readies and issue outputs, which pass one AND gate with the
+synchronized core reset so that they are low while the core is in reset. The
 launch links take 3.8 ns of each cycle outside the block in both directions,
 the issue outputs 3.4 ns, texture returns and compare results 4.2 ns, and
 AHB-Lite 9 ns of the 20 ns fabric cycle, counted from the mean clock arrival

@@ -3,10 +3,11 @@ Interface of the thread sequencer
 
 The block ``tsq`` has two clock domains. Every core-side port is registered
 inside the block, and ``vtx_ready``, ``frag_ready`` and the issue outputs come
-straight from registers. ``ahb_hreadyout`` and ``ahb_hresp`` come from
-registers, and ``ahb_hrdata`` from a multiplexer of registers. Times
-below are counted in cycles of the port's own clock. "Edge n" is the rising
-clock edge that ends cycle n.
+from registers through one AND gate with the synchronized core reset, which
+holds them low while the core is in reset. ``ahb_hreadyout`` and
+``ahb_hresp`` come from registers, and ``ahb_hrdata`` from a multiplexer of
+registers. Times below are counted in cycles of the port's own clock. "Edge
+n" is the rising clock edge that ends cycle n.
 
 Ports
 -----
@@ -356,9 +357,10 @@ inverted where software cannot see it. Fields not listed read 0.
      - 4
 
 Register accesses take no wait state, and a read right after a write returns
-the written value. ``ahb_hrdata`` is zero except in the last cycle of a read's
-data phase. A write to ``ERROR`` and an error arriving at the same edge leave
-the new error set. A program-store access waits until the
+the written value. ``ahb_hrdata`` is zero except in the last cycle of a read
+that ends with OKAY. A write to ``ERROR`` and an error arriving at the same
+edge leave the new error set, with its tag if the write clears every bit that
+was set. A program-store access waits until the
 core has made it, and gets ERROR while the core is in reset.
 
 Where requests meet
@@ -430,19 +432,24 @@ reset and resends or drops what the reset broke.
      - 8 ``core_clk`` cycles, both clocks running; 9 at the 133 MHz grade
        (67.5 ns), so that the reset lasts longer than three ``fab_clk``
        cycles
-     - The core takes the reset at the second ``core_clk`` edge after
-       ``core_rst_n`` falls and leaves it at the second edge after it rises.
-       All quads are dropped, the launch links stop accepting, and
-       ``issue_valid`` falls. The program store keeps its contents. The
-       core's copy of the configuration is cleared. After the reset the
-       fabric side sends the configuration again, and the launch readies stay
-       low until it has arrived, and then rise only if it carries
-       ``CTRL.enable`` at 1. A program-store access in progress ends with
-       ERROR.
+     - The core is in reset, and every core output low, in each cycle in
+       which the core reset synchronizer's output is low: from the second
+       ``core_clk`` edge after ``core_rst_n`` falls to the second edge after
+       it rises. The registers take their reset values at the edges that end
+       those cycles, the first of them the third edge after the fall, so no
+       link takes a word at that edge. All quads are dropped. The program
+       store keeps its contents. The core's copy of the configuration is
+       cleared. After the reset the fabric side sends the configuration
+       again, and the launch readies stay low until it has arrived, and then
+       rise only if it carries ``CTRL.enable`` at 1. A program-store access
+       in progress ends with ERROR. Errors that have not yet reached
+       ``ERROR`` may be lost.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles, both clocks running
      - The registers return to their reset values. The core keeps its
        configuration until the fabric side sends it again after the reset,
-       with ``CTRL.enable`` at 0, which stops launches until software sets
-       it, and ``BOUND`` at its reset value. Resident quads run on.
-       ``ERROR`` and ``STATUS`` clear.
+       with ``CTRL.enable`` at 0, which stops the links taking quads until
+       software sets it; quads already taken still launch. ``BOUND`` comes at
+       its reset value. Resident quads run on. ``ERROR`` and ``STATUS`` clear.
+       An error that the core recorded before the release can still appear
+       in ``ERROR`` after it.

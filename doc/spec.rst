@@ -77,9 +77,9 @@ Launch
 Each link has a launch unit with a queue of two quads. A word is taken at
 edge n when valid and ready are both high in cycle n. ``vtx_ready`` in cycle n
 is high when the core has its configuration (`Crossings`_), ``CTRL.enable``
-is 1 in the core's copy, and the unit's queue holds at most one quad, all in
-cycle n. The quad at the head of a queue may launch in the cycle after it was
-taken.
+is 1 in the core's copy, the unit's queue holds at most one quad, and the core
+is not in reset, all in cycle n. The quad at the head of a queue may launch in
+the cycle after it was taken.
 
 At most one quad launches in a cycle, because a launch writes the four lane
 SRAMs through port B. A launch in cycle n needs:
@@ -278,7 +278,8 @@ P4 decodes the instruction with the slot's lane words, read in P1. The guard
 of lane k is predicate ``guard`` of the lane word (true for 0), inverted by
 ``negate``, and the lane mask is the lane's active bit ANDed with its guard.
 At the end of P4 the issue register takes the operation, the slot tag and the
-mask with ``issue_valid`` high. A bubble, or an empty P4, loads zeros.
+mask with ``issue_valid`` high. A bubble, or an empty P4, loads zeros. The
+issue outputs are the register's, and low while the core is in reset.
 
 At edge t+4 every instruction sets the slot's wait bit to its ``wait`` flag
 and writes back as the table below gives, where d is the stack depth, L the
@@ -426,7 +427,8 @@ one. The fabric side copies the snapshot into ``STATUS``, ORs its error bits
 into ``ERROR`` (taking its tag when ``ERROR`` had no bit set) and raises its
 acknowledge, and drops the acknowledge when it sees ``sreq`` low. ``STATUS``
 is therefore some hundreds of nanoseconds old. While the fabric side sees the
-core in reset, ``STATUS`` reads zero with bit 9 set.
+core in reset, ``STATUS`` reads zero with bit 9 set. After that it shows its
+last snapshot until the first one taken after the reset arrives.
 
 **AHB timing.** An address phase is taken at a ``fab_clk`` edge at which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` bit 1 are high. A register
@@ -461,9 +463,10 @@ asynchronous reset cannot cut an SRAM write or change an SRAM address or
 enable inside the SRAM's hold window. An access in flight at the reset edge is
 completed whole. Registers take their reset values at every edge that ends a
 cycle in which the synchronizer's output is low: the third edge after
-``core_rst_n`` falls, at the earliest. The core leaves reset two edges after
-``core_rst_n`` rises. ``test_mode`` hands ``core_rst_n`` straight to the core
-reset, so that scan controls it.
+``core_rst_n`` falls, at the earliest. Every core output is low in each of
+those cycles, from the second edge after ``core_rst_n`` falls to the second
+edge after it rises, when the core leaves reset. ``test_mode`` hands
+``core_rst_n`` straight to the core reset, so that scan controls it.
 
 The minimum length of ``core_rst_n`` is eight ``core_clk`` cycles with both
 clocks running (nine at the 133 MHz grade, section Speed grade of 133 MHz).
@@ -492,13 +495,14 @@ a new request, and the held data cannot change under it.
 
 A fabric reset leaves the core's configuration as it was until the
 configuration is sent again after the release. That transfer carries the
-registers' reset values: ``CTRL.enable`` at 0, so launches stop until software
-sets it, both base registers at 0, so fresh slots that are still resident take
-PC 0 at their first pick, and ``BOUND`` at its reset value. Resident quads run
-on. ``BOUND`` resets to 0 at the levels ``tsq`` and ``tsq_eco``, which carry
-the frozen RTL, and to 4 at ``tsq_metal`` and ``tsq_133``, which carry the
-BOUND reset revision. At 4, software that enables launches without writing
-``BOUND`` lets at most four fragment picks pass a ready vertex quad.
+registers' reset values: both base registers at 0, so fresh slots that are
+still resident take PC 0 at their first pick, ``BOUND`` at its reset value, and
+``CTRL.enable`` at 0, which stops the links taking quads until software sets
+it; quads already taken still launch. Resident quads run on. ``BOUND`` resets
+to 0 at the levels ``tsq`` and ``tsq_eco``, which carry the frozen RTL, and to
+4 at ``tsq_metal`` and ``tsq_133``, which carry the BOUND reset revision. At 4,
+software that enables launches without writing ``BOUND`` lets at most four
+fragment picks pass a ready vertex quad.
 
 **Clock gating.** Every register group with a common enable (each age-matrix
 row, each slot's state, each pipeline stage, the issue register, the
@@ -1084,7 +1088,8 @@ that the 52% starting utilization fixes from that RTL is a die of
 (2,348,815 um2), resting on 583,549 um2 of standard cells after scan and
 626,554 um2 of SRAM (flow run of the placed design at that commit). After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test.
+test. The levels' RTL is commit ``dbcda2a``, which holds the core outputs low
+in every cycle of a core reset, on the same outline.
 
 Protocol models
 ---------------
