@@ -72,7 +72,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[8]}]
 
 # core reset
 # The zero delay only gives the bound below a start point. core_rst_n is asynchronous and reaches
-# the reset synchronizer alone, or every reset pin in shift mode, where test_mode bypasses it.
+# the reset synchronizer alone, or in shift mode, where test_mode bypasses it, every reset pin and,
+# through their reset gates, the launch readies and issue outputs.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 # asynchronous input: the bound replaces the setup check against core_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
