@@ -60,13 +60,13 @@ Clocks and resets
 ``core_clk`` (118 MHz) and ``fab_clk`` (50 MHz) are independent. Each must run
 whenever its reset is asserted or released, because both resets are taken by
 the clocks. The mean clock arrival at the registers, from which the port
-budgets count, is 2.54 ns for ``core_clk`` and 0.81 ns for ``fab_clk`` at the
-slow corner, and 1.00 and 0.33 ns at the fast one (sign-off of the closed
-design; the ECO's is up to 0.09 ns later). The SRAM clock pins hang on a
-branch of their own, one buffer beside each SRAM driven by a trunk buffer off
-the root of ``core_clk``, so that they are clocked 1.71 to 1.78 ns before the
-registers at the slow corner and 0.63 to 0.69 ns at the fast one (clock tree
-stage report, on placement estimates). This holds the SRAMs' long input hold and shortens the program-store
+budgets count, is 2.52 ns for ``core_clk`` and 0.97 ns for ``fab_clk`` at the
+slow corner, and 0.99 and 0.39 ns at the fast one (sign-off of the closed
+design, at its port registers; the ECO's is up to 0.09 ns later). The SRAM
+clock pins hang on a branch of their own, one buffer beside each SRAM driven
+by a trunk buffer off the root of ``core_clk``, so that they are clocked 1.68
+to 1.76 ns before the registers at the slow corner and 0.63 to 0.69 ns at the
+fast one (clock tree stage report, on placement estimates). This holds the SRAMs' long input hold and shortens the program-store
 read. The chip must time the block with propagated clocks, since its timing
 models count from the clock ports.
 
@@ -129,16 +129,19 @@ ECO at the updated kit
 ----------------------
 
 The ECO keeps the closed design's outline, pins, SRAM places, grid, logic
-and spare cells, and differs in one added buffer (``load_slew19185``) and
-six cells sized up one step, for data transitions over 0.75 ns once the fill
-is counted, and in their wires: ``load_slew12526``, ``rebuffer12913`` and
-``rebuffer9513`` to ``sg13g2_buf_2``, ``rebuffer16221`` and
-``rebuffer17247`` to ``sg13g2_inv_2``, and ``rebuffer6198`` to
-``sg13g2_inv_4``. Its views are timed with the updated kit's Liberty and
-wire capacitance. Setup slack at the slow corner falls from +1.087 to
-+0.780 ns with the fill counted (from +1.213 to +0.915 ns without it), and
-the mean clock arrival at the registers rises by up to 0.10 ns (2.58 to 2.68 ns at slow), so a chip
-that moves to the updated kit must take the ECO's views as a whole.
+and spare cells, and differs in one added buffer (``load_slew19566``,
+``sg13g2_buf_4``) and eleven resized cells, for six transition and four
+capacitance violations at the updated kit and one net into an SRAM that
+needed a sharper edge, and in their wires: ``input14910``, ``input14916``,
+``input14983``, ``input14988``, ``load_slew15265``, ``rebuffer1751``,
+``rebuffer1752`` and ``rebuffer1779`` to ``sg13g2_buf_2``,
+``load_slew12742`` to ``sg13g2_buf_4``, ``rebuffer2363`` to
+``sg13g2_inv_2``, and ``rebuffer16531`` down to ``sg13g2_inv_1``. Its views
+are timed with the updated kit's Liberty and wire capacitance. Setup slack
+at the slow corner falls from +0.538 to +0.184 ns with the fill counted (from
++0.615 to +0.278 ns without it), and the mean clock arrival at the port
+registers rises by 0.09 ns (2.515 to 2.608 ns at slow), so a chip that moves
+to the updated kit must take the ECO's views as a whole.
 
 The ECO level's GDS is merged and filled again after the ECO, with the same
 fill rules, so its fill differs from the closed design's near the changed
@@ -214,17 +217,19 @@ chip must change with the grade:
      - bounded at 7.0 ns
 
 The port budgets count from the mean clock arrival at the block's registers,
-as at 118 MHz. The grade's tree has 10 to 14 stages from the port, and the
-registers' mean ``core_clk`` arrival is 2.43 ns at the slow corner and
-0.96 ns at the fast one (``make grade-clock-tree`` on the grade's final
-layout without fill, against 2.58 and 1.01 ns at 118 MHz), with a spread of
-0.28 and 0.10 ns; ``fab_clk`` arrives at 1.34 and 0.54 ns (1.05 and 0.43 ns at 118
-MHz; sign-off of each level in the clean build of release 1.4). The SRAM clock pins keep their own
-early branch and lead that mean by 1.55 to 1.60 ns at slow and 0.57 to
-0.60 ns at fast. The chip must balance its own ``core_clk`` registers
-against the grade's timing views, not against the 118 MHz ones. The grade's
-workload power is 22.51 mW at 7.5 ns (21.05 mW for the closed design at
-118 MHz), and its IR drop is 0.063% at that power, fed at every TopMetal2 pin.
+as at 118 MHz. The grade's tree has 10 to 11 stages from the port, and the
+registers' mean ``core_clk`` arrival is 2.34 ns at the slow corner and
+0.92 ns at the fast one (``make grade-clock-tree`` on the grade's final
+layout without fill, against 2.52 and 1.00 ns at 118 MHz, ``make
+clock-tree``), with a spread of 0.39 and 0.15 ns; ``fab_clk`` arrives at
+its port registers at 1.24 and 0.49 ns (0.97 and 0.39 ns at 118 MHz;
+sign-off of each level in the clean build of release 1.5). The SRAM clock
+pins keep their own early branch and lead that mean by 1.49 to 1.53 ns at
+slow and 0.55 to 0.59 ns at fast. The chip must balance its own
+``core_clk`` registers against the grade's timing views, not against the
+118 MHz ones. The grade's workload power is 22.14 mW at 7.5 ns (21.05 mW for
+the closed design at 118 MHz), and its IR drop is 0.083% at that power, fed
+at every TopMetal2 pin.
 
 Views
 -----

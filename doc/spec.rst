@@ -789,7 +789,9 @@ times are those of the kit's Liberty at that corner.
        so their clock offset cancels.
    * - issue outputs
      - 8.474 - 3.4 - 0.25 = 4.82 ns from the clock edge to the pin, so the
-       issue register lies within 200 um of the east edge.
+       issue register lies within 200 um of the east edge. The path from the
+       core reset synchronizer through the reset gates to the pins has the
+       same budget.
    * - inputs
      - 8.474 - 3.8 - 0.25 = 4.42 ns to the first register for the launch
        links, 4.02 ns for texture and compare, and 20 - 9 - 0.6 = 10.4 ns
@@ -1014,10 +1016,12 @@ times include the 5% OCV.
      - Budget
    * - select loop (P0)
      - 7.5 - 0.25 = 7.25 ns for the ready registers, queue choice,
-       oldest-first reduction over 64 slots, grant and P1 register. The ECO
-       level's worst loop endpoint, ``u_arbiter.p1[66]``, reads +1.053 ns with
-       floating fill at 8.474 ns, so the loop took about 7.17 ns there: +0.08 ns
-       at 7.5 ns, under the 0.15 ns setup repair margin. P0 is the grade's
+       oldest-first reduction over 64 slots, grant and P1 register. In the ECO
+       layout from which the grade was planned (grade run record,
+       2026-12-25), the worst loop endpoint, ``u_arbiter.p1[66]``, read
+       +1.053 ns with floating fill at 8.474 ns, so the loop took about
+       7.17 ns there: +0.08 ns at 7.5 ns, under the 0.15 ns setup repair
+       margin. P0 is the grade's
        limiting path. Its first placement is held to a slack of at least the
        fill's loss on the loop plus the repair margin before routing, and
        the grade is synthesized and placed for it (its own synthesis at
@@ -1042,7 +1046,9 @@ times include the 5% OCV.
        shorter register tree would cut the lead.
    * - issue outputs
      - 7.5 - 3.01 - 0.25 = 4.24 ns from the mean register clock arrival to
-       the pin, less the issue register's distance from that mean.
+       the pin, less the issue register's distance from that mean; the path
+       from the core reset synchronizer through the reset gates has the same
+       budget.
    * - inputs
      - 7.5 - 3.37 - 0.25 = 3.88 ns for the launch links and 3.53 ns for
        texture and compare, from the pin to the first register, less its
