@@ -69,16 +69,11 @@ REVISION_KIT_MODELS := $(REVISION_CELLS)/sg13g2_udp.v $(REVISION_CELLS)/sg13g2_s
 	$(REVISION_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(REVISION_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(REVISION_SRAMS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 
-$(REVISION_FROZEN_BENCH)/Vtsq_tb: $(REVISION_FROZEN_RTL) tb/tsq_tb.sv
+# The four-state simulator of the project's own checks (tools/checks.mk) runs it.
+revision-fails: $(REVISION_FROZEN_RTL) tb/tsq_tb.sv $(REVISION_CASES)/resets.vec
 	@mkdir -p $(REVISION_FROZEN_BENCH)
-	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module tsq_tb -j 4 --Mdir $(REVISION_FROZEN_BENCH) -o Vtsq_tb \
-		$(REVISION_KIT_MODELS) $(REVISION_FROZEN_RTL) tb/tsq_tb.sv > $(REVISION_FROZEN_BENCH)/build.log 2>&1 \
-		|| { tail -20 $(REVISION_FROZEN_BENCH)/build.log; exit 1; }
-
-revision-fails: $(REVISION_FROZEN_BENCH)/Vtsq_tb $(REVISION_CASES)/resets.vec
-	@timeout 600 $(REVISION_FROZEN_BENCH)/Vtsq_tb +test=../../$(REVISION_CASES)/resets +period_ns=8.474 \
-		> $(REVISION_FROZEN_BENCH)/resets.log 2>&1; \
+	@timeout 600 $(SIM_FOURSTATE) --top tsq_tb $(REVISION_KIT_MODELS) $(REVISION_FROZEN_RTL) tb/tsq_tb.sv \
+		+test=../../$(REVISION_CASES)/resets +period_ns=8.474 > $(REVISION_FROZEN_BENCH)/resets.log 2>&1; \
 	python3 eco/check_bound_reset.py $(REVISION_CASES)/resets.vec --mismatch $(REVISION_FROZEN_BENCH)/resets.log \
 		> $(REVISION_FROZEN_BENCH)/resets.check 2>&1; code=$$?; grep -vE '^fabric reset' $(REVISION_FROZEN_BENCH)/resets.check; \
 	if [ $$code -eq 0 ]; then echo "revision's resets run refused by the frozen RTL"; \

@@ -105,13 +105,10 @@ reset-edge-fails: $(CHECK_RTL) tb/tsq_tb.sv $(RESET_EDGE_PATCH) tests/cases/rese
 	@cp --parents $(CHECK_RTL) $(RESET_EDGE_BAD)
 	@patch -s -p1 --fuzz=0 -d $(RESET_EDGE_BAD) < $(RESET_EDGE_PATCH) \
 		|| { echo "$(RESET_EDGE_PATCH) does not apply to the RTL"; exit 1; }
-	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module tsq_tb -j 4 --Mdir $(RESET_EDGE_BAD)/bench -o Vtsq_tb $(CELL_MODELS) $(SRAM_MODELS) \
-		$(addprefix $(RESET_EDGE_BAD)/,$(CHECK_RTL)) tb/tsq_tb.sv > $(RESET_EDGE_BAD)/build.log 2>&1 \
-		|| { tail -20 $(RESET_EDGE_BAD)/build.log; exit 1; }
 	@for entry in $(RESET_EDGE_RUNS); do \
 		run=$${entry%%:*}; cycle=$${entry#*:}; \
-		timeout 600 $(RESET_EDGE_BAD)/bench/Vtsq_tb +test=$$run +period_ns=8.474 > $(RESET_EDGE_BAD)/$$run.log 2>&1; \
+		$(CHECK_TIMEOUT) $(SIM_FOURSTATE) --top tsq_tb $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(RESET_EDGE_BAD)/,$(CHECK_RTL)) \
+			tb/tsq_tb.sv +test=$$run +period_ns=8.474 > $(RESET_EDGE_BAD)/$$run.log 2>&1; \
 		first=$$(grep -m 1 '^MISMATCH' $(RESET_EDGE_BAD)/$$run.log); echo "$$run: $${first:-no mismatch}"; \
 		if grep -q '^BENCH FAIL' $(RESET_EDGE_BAD)/$$run.log && \
 			[ "$$first" = "MISMATCH core cycle $$cycle vtx_ready expected 0 actual 1" ]; then \
