@@ -370,3 +370,23 @@ are ideal. Records of the runs are in the files named in the last column.
      - 40,677 (674,099); grade 41,279 (688,692)
      - 55.4%; grade 56.0%
      - 2026-12-26-release-1.4.rst
+   * - reset-gated core outputs (``dbcda2a``), dev build of the four levels
+     - whole sign-off of each level with ``--record``: 30, 31, 30 and 31 checks pass
+     - +0.615, +0.278, +0.342, +0.278 (sign-off)
+     - 0
+     - +0.074, +0.079, +0.089, +0.079 (sign-off)
+     - n/a
+     - 0
+     - 40,763 (677,192); grade 41,729 (685,424)
+     - 55.5%; grade 55.9%
+     - 2026-12-26-reset-edge.rst
+   * - release 1.5, clean build of ``a53c8e4`` (four levels)
+     - whole sign-off of each level: 31, 32, 31 and 32 checks pass, ``record`` included
+     - +0.615, +0.278, +0.342, +0.278 (sign-off); +0.538, +0.184, +0.226, +0.184 (fill counted)
+     - 0
+     - +0.074, +0.079, +0.089, +0.079 (sign-off); +0.089, +0.093, +0.075, +0.093 (fill counted)
+     - n/a
+     - 0
+     - 40,763 (677,192); grade 41,729 (685,424)
+     - 55.5%; grade 55.9%
+     - 2026-12-26-release-1.5.rst

@@ -56,11 +56,24 @@ candidate, `74b5ac0`, stopped in its clean run at `tsq_metal`'s hand-off views, 
 include the metal report that only the dev build had made; `59c63ca` builds the report first and
 changes no layout input.
 
+Release 1.5 is commit `a53c8e4`. Its RTL (`dbcda2a`) holds the launch readies and the issue
+outputs low in every cycle of a core reset: up to release 1.4 a word offered on a launch link in
+the cycle whose closing edge resets the core was taken at that edge and lost, and the issue port
+presented an operation in that cycle. The four levels were laid out again from that RTL with no
+layout script or setting changed. A clean checkout of `a53c8e4` with an empty `build/` passed
+`make signoff`: all four levels SIGNOFF PASS with density on (31, 32, 31 and 32 checks, `record`
+included), and every own check, the floorplan and scan check now on the closed design's final
+DEF as on the other levels' (`doc/release-1.5.rst`, `runs/2026-12-26-release-1.5.rst`,
+`runs/2026-12-26-reset-edge.rst`). Then `signoff run --release` passed on each of the four
+levels, each SIGNOFF PASS with the same checks and figures. The 118 MHz levels keep less setup
+slack than in release 1.4 (+0.615 and +0.278 ns against +1.214 and +0.915 ns), lost at detailed
+routing of the select loop; the run record traces it.
+
 ## Targets
 
-Figures of the four levels are from the whole sign-off runs of the clean build of release 1.4,
-commit `59c63ca` (`runs/2026-12-26-release-1.4.rst`); its layouts equal the dev builds of
-`0d96d79` byte for byte, and `runs/signoff.csv` holds their figures. The 133 MHz grade (`signoff/tsq_133.toml`) has required values
+Figures of the four levels are from the whole sign-off runs of the clean build of release 1.5,
+commit `a53c8e4` (`runs/2026-12-26-release-1.5.rst`); its layouts equal the dev builds of the same
+RTL byte for byte, and `runs/signoff.csv` holds their figures. The 133 MHz grade (`signoff/tsq_133.toml`) has required values
 of its own where they differ: 7.5 ns, port budgets 3.37, 3.01 and 3.72 ns, crossings 7.0 ns; its
 power, cells and area are reported, not targeted (`runs/2026-12-25-grade-133.rst`). `tsq_metal`
 has the ECO level's targets. Sign-off's extraction reads no metal fill, so its slack leaves the
@@ -70,37 +83,38 @@ of the two to the targets in its place (`signoff/pending`, row `fill_timing`, a 
 
 | Target | Required | Closed design | ECO, updated kit | Metal-only revision | 133 MHz grade | Source |
 |---|---|---|---|---|---|---|
-| RTL | | frozen (`BOUND` resets to 0) | frozen | patched (`BOUND` resets to 4) | patched | `eco/bound_reset.patch` |
-| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.214 ns | +0.915 ns | +0.915 ns | +0.379 ns at 7.5 ns | sign-off slack, both modes, no fill |
-| Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +1.087 ns | +0.780 ns | +0.780 ns | +0.230 ns | `make check-fill-timing`, both modes |
-| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.078 ns fast, +0.283 ns slow | +0.079 ns fast, +0.294 ns slow | +0.079 ns fast, +0.294 ns slow | +0.080 ns fast, +0.299 ns slow | sign-off slack, no fill |
-| Hold at the fast corner with the fill counted | >= 0 | +0.087 ns | +0.089 ns | +0.089 ns | +0.086 ns | `make check-fill-timing` |
-| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | met | met (shift setup +2.557 ns) | sign-off slack |
-| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.144 ns | met, port skew 0.161 ns | met, port skew 0.161 ns | met at 3.37, 3.01, 3.72 and 9 ns, port skew 0.138 ns | sign-off sdc, slack, clocks |
+| RTL | | frozen (`BOUND` resets to 0), commit `dbcda2a` | frozen | patched (`BOUND` resets to 4) | patched | `eco/bound_reset.patch` |
+| Core clock setup, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.615 ns | +0.278 ns | +0.278 ns | +0.342 ns at 7.5 ns | sign-off slack, both modes, no fill |
+| Core clock setup with the fill counted (worse of grounded and floating) | >= 0 | +0.538 ns | +0.184 ns | +0.184 ns | +0.226 ns | `make check-fill-timing`, both modes |
+| Hold, fast and slow corners, 50 ps uncertainty | >= 0 | +0.074 ns fast, +0.290 ns slow | +0.079 ns fast, +0.292 ns slow | +0.079 ns fast, +0.292 ns slow | +0.089 ns fast, +0.288 ns slow | sign-off slack, no fill |
+| Hold at the fast corner with the fill counted | >= 0 | +0.089 ns | +0.093 ns | +0.093 ns | +0.075 ns | `make check-fill-timing` |
+| Fabric clock, 50 MHz, 0.6 ns uncertainty; scan shift 25 MHz | >= 0 | met | met | met | met (shift setup +1.287 ns) | sign-off slack |
+| Port budgets (launch 3.8 ns, issue 3.4 ns, texture and compare 4.2 ns, AHB 9 ns) | met | met, port skew 0.130 ns | met, port skew 0.136 ns | met, port skew 0.136 ns | met at 3.37, 3.01, 3.72 and 9 ns, port skew 0.222 ns | sign-off sdc, slack, clocks |
 | Data transitions | <= 0.75 ns | met, with and without fill | met, with and without fill | met, with and without fill | met, with and without fill | sign-off electrical, `make check-fill-timing` |
 | Select-to-issue latency | <= 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | RTL assertion in every bench run |
 | Sustained workload | >= 0.95 quad operations per cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 at 7.5 ns | sign-off bench, `FIGURE issue_rate` |
 | Branching shader (reported only) | | 0.6912 | 0.6912 | 0.6912 | 0.6920 | sign-off bench, `FIGURE branch_rate` |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.4% routed | 55.4% routed | 55.4% routed | 56.0% routed | outline report, sign-off placement |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.5% routed | 55.5% routed | 55.5% routed | 55.9% routed | outline report, sign-off placement |
 | Die area, outline frozen with the RTL | 2,401,400 to 2,401,600 um2 | 2,401,513 um2 | 2,401,513 um2 | 2,401,513 um2 | 2,401,513 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.071% at 21.05 mW | 0.074% at 21.27 mW | 0.074% at 21.27 mW | 0.063% at 22.51 mW | sign-off ir, fed at every TopMetal2 pin |
-| Power at the workload (recovery target) | <= 21.0 mW, ECO <= 21.2 mW | 21.05 mW, open | 21.27 mW, open | 21.27 mW, open (the ECO's target) | 22.51 mW at 7.5 ns (reported, no target) | sign-off power |
-| Placed cells (recovery target) | <= 36,000 | 40,677 with 833 spares, open | 40,678 | 40,678 | 41,279 (reported) | sign-off placement |
-| Standard-cell area (recovery target) | <= 620,000 um2 | 674,099 um2 with 10,669 um2 of spares, open | 674,120 um2 | 674,120 um2 | 688,692 um2 (reported) | sign-off placement |
-| Spare cells | 1.5% to 2% of the cell area, every register within about 150 um of a cluster | 49 clusters, 1.58%, worst 138.6 um | 1.58%, 138.6 um | 1.58%, 138.6 um, two inverters in use | 49 clusters, 1.55%, worst 137.5 um | `make spare-distance` |
-| Hold buffers | < 8% of cell area | 1.08% (986 cells) | 1.08% | 1.08% | 0.84% (784 cells) | `make check-hold-buffers` |
-| Standard cells | about 31,000 | 30,590 after synthesis, 40,677 routed | 40,678 | 30,712 after synthesis (patched RTL), 40,678 routed | 30,852 after synthesis, 41,279 routed | sign-off size, placement |
+| Static IR drop per rail | <= 3% | 0.071% at 21.05 mW | 0.073% at 21.28 mW | 0.073% at 21.28 mW | 0.083% at 22.14 mW | sign-off ir, fed at every TopMetal2 pin |
+| Power at the workload (recovery target) | <= 21.0 mW, ECO <= 21.2 mW | 21.05 mW, open | 21.28 mW, open | 21.28 mW, open (the ECO's target) | 22.14 mW at 7.5 ns (reported, no target) | sign-off power |
+| Placed cells (recovery target) | <= 36,000 | 40,763 with 833 spares, open | 40,764 | 40,764 | 41,729 (reported) | sign-off placement |
+| Standard-cell area (recovery target) | <= 620,000 um2 | 677,192 um2 with 10,674 um2 of spares, open | 677,223 um2 | 677,223 um2 | 685,424 um2 (reported) | sign-off placement |
+| Spare cells | 1.5% to 2% of the cell area, every register within about 150 um of a cluster | 49 clusters, 1.58%, worst 143.0 um | 1.58%, 143.0 um | 1.58%, 143.0 um, two inverters in use | 49 clusters, 1.56%, worst 138.8 um | `make spare-distance` |
+| Hold buffers | < 8% of cell area | 0.82% (743 cells) | 0.82% | 0.82% | 1.07% (973 cells) | `make check-hold-buffers` |
+| Standard cells | about 31,000 | 30,963 after synthesis, 40,763 routed | 40,764 | 30,907 after synthesis (patched RTL), 40,764 routed | 31,190 after synthesis, 41,729 routed | sign-off size, placement |
 | Banned cells of the updated kit | none | 0 in every netlist | 0 | 0 | 0 in every netlist | `make check-banned-cells`, `make eco-report` |
-| ECO changes | < 10% of instances | | 1 added, 6 resized (0.02%) | 0 added, removed, moved or resized; 2 spares rewired | | `make eco-report`, `make metal-report` |
+| ECO changes | < 10% of instances | | 1 added, 11 resized (0.03%) | 0 added, removed, moved or resized; 2 spares rewired | | `make eco-report`, `make metal-report` |
 | Base layers and top metals of the ECO level | unchanged | | | unchanged; 8 masks again (Metal2 to Metal5, Via1 to Via4) | | sign-off frozen, `make metal-report` |
 | Equivalence | RTL of the level | frozen RTL | frozen RTL | patched RTL, and its resynthesis | patched RTL | sign-off equiv, rtl |
 | DRC, LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
-| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.73%, Metal5 highest at 56.13% | pass | pass | pass, Metal2 lowest at 45.31%, Metal5 highest at 55.74% | sign-off drc with density |
+| Metal and active density, filled GDS | kit's density rules | pass, Metal2 lowest at 45.64%, Metal5 highest at 56.52% | pass | pass | pass, Metal3 lowest at 45.28%, Metal5 highest at 54.94% | sign-off drc with density |
 
 ## Status
 
-Closed: specification, reference model, RTL (frozen at `1c24e1d` for the closed design and the
-ECO level), the BOUND reset revision as a patch to a copy of the RTL, the model and the vector
+Closed: specification, reference model, RTL (frozen at `1c24e1d`, and changed since only to
+hold the core outputs low in every cycle of a core reset, at `dbcda2a`, for the closed design and
+the ECO level), the BOUND reset revision as a patch to a copy of the RTL, the model and the vector
 generator, testbench (12 runs on RTL, synthesized and final netlists, with vectors of their own
 for the grade at 7.5 ns and for the revision), coverage (100% lines, 98.3% branches), mutants (all
 30 drawn and 18 of 20 control mutants caught, at each description), protocol models, synthesis,
@@ -108,12 +122,12 @@ scan (nine chains, flushed by `make check-scan`), floorplan, spare cells (49 clu
 level, every register within 150 um), grid, clock trees, routing, metal and active fill in the
 GDS and in the database with the density rules on, a last repair round on each level that counts
 the fill, timing with the fill both grounded and floating, flow timing that agrees with sign-off
-on the worst endpoints within 0.03 ns (closed design), the ECO at the updated kit, the metal-only revision on the ECO
+on the worst endpoints within 0.03 ns (every level), the ECO at the updated kit, the metal-only revision on the ECO
 level's database, and the hand-off views of the four levels with their checks (`make handoff`,
-`make handoff-check`). Release 1.4 (`59c63ca`) is the last signed-off release.
+`make handoff-check`). Release 1.5 (`a53c8e4`) is the last signed-off release.
 
-The clean `make signoff` of release 1.4 passed the whole sign-off of the four levels, `record`
-included, and each level's own checks: floorplan and scan, spare distance, scan shift, the
+The clean `make signoff` of release 1.5 passed the whole sign-off of the four levels, `record`
+included, and each level's own checks on its final layout: floorplan and scan, spare distance, scan shift, the
 four-state reset check, hold buffers, banned cells, timing agreement with sign-off, fill-counted
 timing and the hand-off views. `tsq_metal` changes only the two spares, six nets and eight masks
 of the ECO level, holds its base layers and top metals under sign-off's `frozen` check, and is
@@ -122,7 +136,7 @@ equivalent to the patched RTL and to that RTL's resynthesis on the updated kit.
 Open:
 
 - The closed design's workload power is 21.05 mW with the spare cells, over its recovery target
-  of 21.0 mW, and the ECO level's (and `tsq_metal`'s) is 21.27 mW against 21.2 mW
+  of 21.0 mW, and the ECO level's (and `tsq_metal`'s) is 21.28 mW against 21.2 mW
   (`signoff/pending`, row `recovery_power`; release 1.3 had 20.57 and 20.78 mW). The ungated
   parts of the clock tree grew (`core_clk` 92 to 127 cells, `fab_clk` 9 to 26, with the same
   sinks); the spare flops themselves take 0.04 mW. Three attempts missed: the layout with 46
@@ -135,16 +149,21 @@ Open:
   identified.
 - The recovery targets of cell count and cell area are missed (`signoff/pending`, rows
   `recovery_cells` and `recovery_area`): 38,918 cells and 656,450 um2 without spares against
-  36,000 and 620,000, and 40,677 cells and 674,099 um2 with the 833 spare cells. Three attempts
+  36,000 and 620,000, and 40,763 cells and 677,192 um2 with the 833 spare cells. Three attempts
   missed them; the kit's fanout limit of 8 and the 0.75 ns transition limit set the floor of the
   buffering, and the scan registers alone take 343,789 um2.
 - Sign-off's extraction reads no metal fill from the database (`signoff/pending`, row
   `fill_timing`, reason `tool:`). The own check `make check-fill-timing` stands in: it holds each
   level to the worse of the fill counted as grounded wiring and as floating metal (the router's
-  extraction), and gives worst setup +1.087 ns (closed design), +0.780 ns (ECO and revision) and
-  +0.230 ns (grade), hold +0.087, +0.089, +0.089 and +0.086 ns, and no slew, capacitance or
-  fanout violator. Tried again on the layouts with spares: sign-off's typical SPEF of the closed
-  design totals 529.51 pF, equal to the flow's without fill, against 567.81 pF grounded.
+  extraction), and gives worst setup +0.538 ns (closed design), +0.184 ns (ECO and revision) and
+  +0.226 ns (grade), hold +0.089, +0.093, +0.093 and +0.075 ns, and no slew, capacitance or
+  fanout violator. Tried again on release 1.5's layouts: sign-off's typical SPEF of the closed
+  design totals 557.06 pF, equal to the flow's without fill, against 598.29 pF grounded.
+- The 118 MHz levels keep less setup slack than release 1.4: +0.615 ns (closed design) and
+  +0.278 ns (ECO level) against +1.214 and +0.915 ns. The worst path of the select loop from the
+  ready registers keeps +1.20 ns on the global routes and +0.61 ns on the routed wires of the
+  same cells, whose nets carry more capacitance routed than estimated; in release 1.4's layout
+  the two agreed. The cause was not found (`runs/2026-12-26-reset-edge.rst`).
 - The IR figure uses sign-off's default feed at every TopMetal2 pin, not the chip's bumps.
 - Two control mutants (slot clock-gate enables stuck at 1) change no output and survive, as
   `runs/2026-12-24-mutants.rst` explains. `make proof-clock-gates` proves by k-induction, from
@@ -162,7 +181,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks (design and bench also for the grade and the revision), the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks on every level, the floorplan and scan check, the kit update's check, the grade's runs at 7.5 ns, the revision's resets run and its failure on the frozen RTL, with the failing cases of them, of the ECO change report, of the metal report, of the spare distance, of the fill-timing check and of the accounting |
+| `make ci` | the CI test: model tests, sign-off's lock, design, bench, coverage and mutant checks (design and bench also for the grade and the revision), the flow through placement with its constraint, macro and supply checks, equivalence, sign-off's early checks on every level, the floorplan and scan check, the kit update's check, the grade's runs at 7.5 ns, the revision's resets run and its failure on the frozen RTL, the two core reset runs' failure on a copy of the RTL without the reset gates of the core outputs, with the failing cases of them, of the ECO change report, of the metal report, of the spare distance, of the fill-timing check and of the accounting |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
 | `make gds`, `make handoff` | clock trees, routing, GDS, and the hand-off views of the four levels |
 | `make eco`, `make eco-gds`, `make eco-report` | the kit update, the ECO on the final database, its GDS and its instance-change report |
